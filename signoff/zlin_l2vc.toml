@@ -3,14 +3,21 @@
 # Sign-off configuration of the Zlin-L2VC chip
 # ----------------------------------------------------------------------------
 
-include = "signoff/zlin_l2vc.limits.toml"
-design  = "design.json"
+include  = ["signoff/zlin_l2vc.limits.toml", "signoff/zlin_l2vc.crossings.toml"]
+name     = "zlin_l2vc-$workload"
+design   = "design.json"
 patience = 4
+
+# The power virus is the worse of two bench runs, each a variant of this
+# configuration: -D workload=bist gives the BIST run.
+[vars]
+workload = "workload"
+pnr      = "build/pnr"
 
 [files]
 synth = "build/synth/zlin_l2vc.synth.v"
-odb   = "build/pnr/6_final.odb"
-gds   = "build/pnr/zlin_l2vc.gds"
+odb   = "$pnr/6_final.odb"
+gds   = "$pnr/zlin_l2vc.gds"
 
 # Pad views beside the kit's cells, by corner
 [[corner]]
@@ -86,4 +93,4 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 
 # Power-virus workload
 [power]
-workload = "test=workload"
+workload = "test=$workload"
