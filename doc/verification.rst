@@ -205,7 +205,10 @@ Run                                     Checks                                  
                                         BIST started in mid-traffic with every
                                         response and beat checked; BIST with
                                         ``test_mode`` high reports every macro
-                                        failed; results cleared by ``rst_core_n``
+                                        failed; BIST started while ``rst_bus_n``
+                                        is low, in the sweep and after it, with
+                                        ready held until the bus domain is out of
+                                        reset; results cleared by ``rst_core_n``
 ``+test=reset_alone +seed=2``           Each reset alone in mid-traffic, a castout in     Interface 3.2 and 5,
                                         the first bus cycle and an SPI frame right        DR-4, DR-5, DR-7
                                         after it ends, registers kept or reset
@@ -222,8 +225,11 @@ Run                                     Checks                                  
                                         invalid way, guarded lines, dirty outcomes,
                                         reads around installs, bursts of 16 reads on
                                         consecutive cycles with retried, clean and
-                                        dirty outcomes, the pseudo-LRU victim in all
-                                        256 sets
+                                        dirty outcomes, castouts held behind reads
+                                        with a dirty outcome on every cycle until
+                                        the capture entries run out and castouts
+                                        are retried, then every held line delivered,
+                                        the pseudo-LRU victim in all 256 sets
 ``+test=parity``                        Address parity error on every type, data          Interface 2.2, 2.4, 4
                                         parity error and missing beat in every beat,
                                         uncaptured beats unchecked, ``EVENT``, ``irq``
@@ -249,7 +255,9 @@ Figure                      Meaning                                             
 ==========================  =====================================================  ======
 
 The random runs print ``late_retries``, the retries that the model took as a
-late result, and ``interventions``.
+late result, and ``interventions``. The order run prints ``capture_held``, the
+castouts captured behind the invalidation stream before the first retry, and
+``capture_retried``, the castouts retried for want of a capture entry.
 
 4. Readings of the interface specification
 ===========================================
@@ -288,10 +296,10 @@ point open.
 The items below are not checked by the bench.
 
 * ``EVENT[2]`` (tag parity error), since no pin can corrupt a tag.
-* ``rty`` for a castout with every capture entry in use, since castouts at
-  most one per nine cycles never fill the entries within the install bound.
-* Capture entries beyond the first few, since at one castout per nine
-  cycles an entry is free again before the third is needed.
+* A result that reaches the bus side after edge A+9 (rule 2 of section 2.10
+  of the interface specification), since at the specified core clock every
+  result is in time. The random runs count any such retry in
+  ``late_retries``.
 * Faults in the BIST comparators, which show only with a faulty macro.
 * Test mode and scan, which belong to the scan shift simulation, apart from
   a BIST run with ``test_mode`` high.
@@ -299,36 +307,46 @@ The items below are not checked by the bench.
 6. Mutants
 ==========
 
-The mutant check of ``signoff`` catches 27 of 30 mutants over all modules
-and 16 of 20 in control logic, against bars of 26 and 14, at the commit that
-added the BIST run in test mode. The survivors are listed in the table below.
-Only the first two have an analysed cause. The others have a likely cause
-that no run has confirmed yet, and each still needs a better test.
+The mutant check of ``signoff`` catches 28 of 30 mutants over all modules
+and 17 of 20 in control logic, against bars of 26 and 14. The capture stall
+of the order run catches two mutants that the other runs miss. An inverted
+write enable of capture entry 4, beat 7, corrupts the last beat of the fifth
+held line, and a castout kind forced in the forward decision retries every
+address phase while all capture entries are busy.
 
-====================================================  ==========================================
-Survivor                                              Cause
-====================================================  ==========================================
-Write enable of capture entry 4, beat 7, inverted     Analysed: at one castout per nine bus
-Entry 6 left out of the fill-busy test                cycles an entry is free again before the
-                                                      third is needed, so entries 3 to 6 are
-                                                      never used at the pins
-Tag macro 2 BIST write enable inverted                Likely: a good macro still passes
-BIST ``done`` without reset                           Not analysed
-Slot 10 dirty sample inverted                         Likely: slot 10 never falls in the window
-                                                      in the bench's traffic
-BIST read enable forced on in data macro 0            Not analysed
-Castout kind forced in the forward decision           Not analysed
-====================================================  ==========================================
+No test at the pins can catch the survivors listed in the table below.
 
-The first three are in the set over all modules, the others in control
-logic.
+==============================================  =======  ============================================
+Survivor                                        Draw     Reason
+==============================================  =======  ============================================
+Capture entry 6 left out of the fill-busy test  all      The next fill issues one core cycle early,
+                                                         after the data write of entry 6 has ended.
+                                                         The specification leaves install timing open
+Tag macro 2 BIST write enable inverted          all      Writes are dropped and each read writes the
+                                                         expected value through, so a good macro
+                                                         passes. The sweep after BIST rewrites every
+                                                         tag
+BIST ``done`` without reset                     control  The next run clears ``done`` before the core
+                                                         control samples it, and the pass flags are
+                                                         taken only at the end of a run
+Slot 10 dirty sample inverted                   control  An outcome is kept in the slot table only
+                                                         while the request FIFO is full. The core
+                                                         takes each word within a few core cycles, so
+                                                         the FIFO is full only in the first bus cycle
+                                                         of a core reset, and the outcome kept then is
+                                                         discarded in the next cycle
+BIST read enable forced on in data macro 0      control  The extra enable falls in cycles with no
+                                                         read or write enable, and the macro ignores
+                                                         its BIST port while ``A_BIST_EN`` is low
+==============================================  =======  ============================================
 
 7. Local runs
 =============
 
 ``tb/run.sh`` builds the bench with Verilator (``--binary --timing``, the kit's
-pad, cell and SRAM models with ``-DFUNCTIONAL``) into ``build/tb`` and runs
-every run, printing each verdict, its time and its figures. ``ONLY=name``
-picks runs, ``SKIP_BUILD=1`` reuses the last build, ``RTL_FILES`` replaces the
-RTL and ``EXTRA_FLAGS`` adds Verilator options. The eleven runs take about
-25 to 35 s together on the RTL, most of it in ``reset_sweep`` and ``spi``.
+pad, cell and SRAM models with ``-DFUNCTIONAL``, two build jobs) into
+``build/tb`` and runs every run, printing each verdict, its time and its
+figures. ``OUT`` names another build folder, ``ONLY=name`` picks runs,
+``SKIP_BUILD=1`` reuses the last build, ``RTL_FILES`` replaces the RTL and
+``EXTRA_FLAGS`` adds Verilator options. The eleven runs take about 20 to
+30 s together on the RTL, most of it in ``reset_sweep``, ``spi`` and ``bist``.

@@ -25,8 +25,8 @@ step() {
   fi
 }
 
-# Function: lock, design, bench and mutants
-step function signoff run signoff/zlin_l2vc.toml --only "${CI_FUNCTION:-lock,design,bench,mutants}" -j "$threads" --out build/signoff/ci_function
+# Function: lock, design, bench, coverage (from RTL freeze on) and mutants
+step function signoff run signoff/zlin_l2vc.toml --only "${CI_FUNCTION:-lock,design,bench,coverage,mutants}" -j "$threads" --out build/signoff/ci_function
 
 # Flow through global placement, with its own stop conditions
 step flow make ci-flow THREADS="$threads"

@@ -3,7 +3,8 @@
 # Sign-off configuration of the Zlin-L2VC chip
 # ----------------------------------------------------------------------------
 
-include  = ["signoff/zlin_l2vc.limits.toml", "signoff/zlin_l2vc.crossings.toml"]
+include  = ["signoff/zlin_l2vc.limits.toml", "signoff/zlin_l2vc.crossings.toml",
+            "signoff/zlin_l2vc.coverage.toml"]
 name     = "zlin_l2vc-$workload"
 design   = "design.json"
 patience = 4

@@ -6,7 +6,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/tb
+out=${OUT:-$root/build/tb}
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
@@ -48,7 +48,7 @@ runs=(
 # Verilator reports as ASSIGNIN on every input port; the warning is cleared
 # because the model never drives that pin.
 if [ "${SKIP_BUILD:-0}" != 1 ]; then
-  verilator --binary --timing -j 8 --threads 1 --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timescale 1ns/1ps \
+  verilator --binary --timing -j 2 --threads 1 --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -Wno-SPECIFYIGN -Wno-ASSIGNIN -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     ${EXTRA_FLAGS:-} --top-module zl_tb -Mdir "$out/obj" -o zl_tb \

@@ -602,6 +602,49 @@ module zl_tb;
     clear_events(4'b1000);
   endtask
 
+  // BIST started while rst_bus_n holds the bus domain in reset, either just
+  // after the reset falls or once the core has swept the cache. It runs to
+  // the end, and ready waits for the bus domain.
+  task automatic bist_bus_reset(input bit early, input string what);
+    bit [31:0] value;
+    int polls;
+    bus.wait_idle();
+    if (early) begin
+      fork
+        reg_write(REG_CTRL, 32'h0000_0081);
+        begin
+          wait (spi.edge_time[38] > spi.frame_start && spi.frame_start > 0.0 && spi_cs_n == 1'b0);
+          #1.0;
+          assert_resets(1'b0, 1'b1, 1'b0);
+        end
+      join
+    end else begin
+      assert_resets(1'b0, 1'b1, 1'b0);
+      bus.cycles(200);
+      reg_write(REG_CTRL, 32'h0000_0081);
+    end
+    reg_read(REG_STATUS, value);
+    if (value[1] !== 1'b1 || value[0] !== 1'b0 || value[4] !== 1'b0)
+      fail($sformatf("%s: STATUS %h right after the start, expected busy, not ready, bus in reset",
+                     what, value));
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      polls++;
+    end while (value[1] && polls < 60);
+    if (value[1]) fail($sformatf("%s: BIST still busy after %0d polls", what, polls));
+    bus.model.note_event(3, 1'b0);
+    if (value[3:2] !== 2'b11 || value[0] !== 1'b0 || value[4] !== 1'b0)
+      fail($sformatf("%s: STATUS %h after BIST, expected done, passed, not ready, bus in reset",
+                     what, value));
+    reg_expect(REG_BIST_PASS, 32'h0000_0FFF, what);
+    check_event(what);
+    check_irq(what);
+    clear_events(4'b1000);
+    release_resets();
+    wait_ready(what);
+  endtask
+
   task automatic test_bist();
     bit [31:0] value;
 
@@ -654,6 +697,10 @@ module zl_tb;
     // BIST with test_mode high: the macros stay on their functional ports
     bist_test_mode();
     wait_ready("after BIST in test mode");
+
+    // BIST during a bus reset, started in the sweep and after it
+    bist_bus_reset(1'b1, "BIST started as rst_bus_n falls");
+    bist_bus_reset(1'b0, "BIST started during rst_bus_n");
 
     // A core reset clears the BIST results
     reset_pulse(1'b1, 1'b0, 1'b0);
@@ -877,6 +924,71 @@ module zl_tb;
   task automatic fill_set(input int set, input int base);
     for (int way = 0; way < 4; way++) castout(line_of(base + way, set), base + way, "fill");
     bus.cycles(30);
+  endtask
+
+  // Castouts held behind a stream of invalidations. Reads on consecutive
+  // cycles of lines that other agents hold modified give an invalidation for
+  // every bus cycle, even across the castout data beats, so fills wait and
+  // the capture entries run out. Every read must still get its own answer,
+  // and every captured line must be delivered intact once the stream ends.
+  task automatic capture_stall();
+    bit [26:0] lines[$];
+    bit [2:0]  castout_rsp[$];
+    int        castout_tickets[$];
+    int        read_tickets[$];
+    bit [31:0] words[8];
+    int        ticket;
+    int        cycle;
+    int        held;
+    int        retried;
+
+    bus.model.strict = 1'b0;
+    for (int round = 0; round < 10; round++) begin
+      lines.push_back(line_of(500 + round, 120 + round));
+      line_words(5000 + round, words);
+      bus.post(TT_CASTOUT, lines[round], words, 0, 3'b000, 0, 0, ticket);
+      castout_tickets.push_back(ticket);
+      for (int index = 0; index < 10; index++) begin
+        line_words(0, words);
+        bus.post(TT_READ, line_of(600 + 10 * round + index, 119), words, OPT_DTY_NO_CHIP, 3'b011,
+                 0, 0, ticket);
+        read_tickets.push_back(ticket);
+      end
+    end
+
+    // Responses, in bus order
+    held = 0;
+    retried = 0;
+    for (int round = 0; round < 10; round++) begin
+      bus.wait_placed(castout_tickets[round], cycle);
+      while (bus.edge_count < cycle + 10) @(posedge bus_clk);
+      #1.0;
+      if (!bus.model.phases.exists(cycle))
+        fail($sformatf("castout %0d: no record of edge %0d", round, cycle));
+      castout_rsp.push_back(bus.model.phases.exists(cycle) ? bus.model.phases[cycle].chip_rsp
+                                                           : RSP_RTY);
+      if (castout_rsp[round] == RSP_RTY) retried++;
+      else if (castout_rsp[round] != RSP_NONE)
+        fail($sformatf("castout %0d behind invalidations: chip drove %s", round,
+                       rsp_name(castout_rsp[round])));
+      else if (retried == 0) held++;
+      for (int index = 0; index < 10; index++) begin
+        bus.wait_placed(read_tickets[10 * round + index], cycle);
+        expect_rsp(cycle, RSP_NONE, $sformatf("read miss %0d after castout %0d", index, round));
+      end
+    end
+    bus.wait_idle();
+    bus.model.strict = 1'b1;
+    bus.cycles(40);
+
+    // Captured lines installed with their own data, retried ones absent
+    for (int round = 0; round < 10; round++) begin
+      read_expect(lines[round], (castout_rsp[round] == RSP_NONE) ? RSP_INT : RSP_NONE,
+                  $sformatf("castout %0d after the invalidation stream", round));
+      bus.wait_idle();
+    end
+    $display("FIGURE capture_held %0d", held);
+    $display("FIGURE capture_retried %0d", retried);
   endtask
 
   task automatic test_order();
@@ -1184,6 +1296,8 @@ module zl_tb;
         post(TT_READ, line_of(300 + index + 20 * round, 200 + index), 0);
       bus.wait_idle();
     end
+
+    capture_stall();
 
     // Victim choice in every set. Two reads that the arbiter does not grant
     // hold both intervention buffers, so later read hits get shd only and
