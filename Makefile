@@ -17,7 +17,8 @@ export NETLIST SDC PNR
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 .PHONY: ci model bench early all synth floorplan 2_1_floorplan pads macros scan pdn place congestion picture \
-        stitch cts groute route check-floorplan test-check-floorplan ci-flow clean-pnr
+        stitch cts groute route eco finish check-floorplan test-check-floorplan check-layout test-check-layout \
+        clock-tree test-clock-tree scan-shift test-scan-shift signoff gds reset-x reset-x-synth test-reset-x ir ir-maps clock-cell-drop test-clock-cell-drop ci-flow clean-pnr
 
 all: place check-floorplan
 
@@ -128,37 +129,122 @@ stitch: place
 
 # Clock trees and repair at both corners, reported in a fresh session
 cts: stitch
-	$(call stage,5_2_cts,{ $(OPENROAD) flow/cts.tcl && CTS_STEP=report $(OPENROAD) flow/cts.tcl; },$(COMMON) flow/cts.tcl $(PNR)/5_1_stitch.stamp)
+	$(call stage,5_2_cts,{ $(OPENROAD) flow/cts.tcl && CTS_STEP=report $(OPENROAD) flow/cts.tcl; },$(COMMON) flow/cts.tcl flow/clock.tcl flow/timing.tcl $(PNR)/5_1_stitch.stamp)
 
 # Global route, repair and antennas
 groute: cts
-	$(call stage,6_1_groute,ROUTE_STEP=global $(OPENROAD) flow/route.tcl,$(COMMON) flow/route.tcl $(PNR)/5_2_cts.stamp)
+	$(call stage,6_1_groute,ROUTE_STEP=global $(OPENROAD) flow/route.tcl,$(COMMON) flow/route.tcl flow/timing.tcl $(PNR)/5_2_cts.stamp)
 
 # Fillers, detailed route on Metal1 to Metal5 and antennas, timed in a fresh
 # session on extracted parasitics
 route: groute
-	$(call stage,6_2_route,{ ROUTE_STEP=detail $(OPENROAD) flow/route.tcl && ROUTE_STEP=report $(OPENROAD) flow/route.tcl; },$(COMMON) flow/route.tcl $(PNR)/6_1_groute.stamp)
+	$(call stage,6_2_route,{ ROUTE_STEP=detail $(OPENROAD) flow/route.tcl && ROUTE_STEP=report $(OPENROAD) flow/route.tcl; },$(COMMON) flow/route.tcl flow/timing.tcl $(PNR)/6_1_groute.stamp)
+
+# Timing repair on the routed database, as an ECO on extracted parasitics,
+# reported in a fresh session
+eco: route
+	$(call stage,6_3_eco,{ ECO_STEP=repair $(OPENROAD) flow/eco.tcl && ECO_STEP=report $(OPENROAD) flow/eco.tcl; },$(COMMON) flow/timing.tcl flow/clock.tcl flow/eco.tcl $(PNR)/6_2_route.stamp)
+
+# Final database, DEF and netlists
+finish: eco
+	$(call stage,6_final,$(OPENROAD) flow/finish.tcl,$(COMMON) flow/finish.tcl $(PNR)/6_3_eco.stamp)
+
+# GDS with the kit's cell layouts, seal ring and fill
+gds: finish
+	$(call stage,6_gds,klayout -b -r flow/gds.py -rd def=$(PNR)/6_final.def -rd out=$(PNR)/zlin_l2vc.gds,flow/common.tcl flow/gds.py $(PNR)/6_final.stamp)
+
+# Sign-off from a clean build to GDS: the command on both power-virus
+# workloads and the project's own checks (hours, outside CI)
+signoff:
+	bash scripts/signoff.sh
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-check-floorplan: place
-	CHECK_DB=$(PNR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
-
 # Each bad case must add a fault of its own to those of the layout itself.
-test-check-floorplan: place
+# $(call check_cases,DATABASE,STAGE)
+define check_cases
 	@mkdir -p $(LOGS)
-	@CHECK_DB=$(PNR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
-	  | grep '^CHECK-FAIL' | grep -v ' faults$$' | sort > $(LOGS)/check_baseline.txt || true
+	@CHECK_DB=$(1) CHECK_STAGE=$(2) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | grep '^CHECK-FAIL' | grep -v ' faults$$' | sort > $(LOGS)/check_baseline_$(2).txt || true
 	@for case in tests/cases/floorplan_*.tcl; do \
-	  name=$$(basename $$case .tcl); \
-	  CHECK_DB=$(PNR)/4_place.odb CHECK_CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/$$name.log 2>&1; \
+	  name=$$(basename $$case .tcl)_$(2); \
+	  CHECK_DB=$(1) CHECK_STAGE=$(2) CHECK_CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/$$name.log 2>&1; \
 	  grep '^CHECK-FAIL' $(LOGS)/$$name.log | grep -v ' faults$$' | sort > $(LOGS)/$$name.faults; \
-	  found=$$(comm -13 $(LOGS)/check_baseline.txt $(LOGS)/$$name.faults | head -1); \
+	  found=$$(comm -13 $(LOGS)/check_baseline_$(2).txt $(LOGS)/$$name.faults | head -1); \
 	  if [ -z "$$found" ]; then echo "$$case: no new fault, the check missed a bad input"; exit 1; fi; \
 	  echo "$$case: $$found"; \
 	done
+endef
+
+check-floorplan: place
+	CHECK_DB=$(PNR)/4_place.odb CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl
+
+test-check-floorplan: place
+	$(call check_cases,$(PNR)/4_place.odb,placed)
+
+# The same targets on the routed layout, fill cells left out
+check-layout: finish
+	CHECK_DB=$(PNR)/6_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
+
+test-check-layout: finish
+	$(call check_cases,$(PNR)/6_final.odb,final)
+
+# ----------------------------------------------------------------------------
+# Own checks of the final netlist and layout
+# ----------------------------------------------------------------------------
+
+# Core clock skew and insertion delay on the sign-off run's parasitics, at
+# every corner and mode
+clock-tree:
+	ODB=$(PNR)/6_final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics REPORT=$(SIGNOFF_OUT)/clock_tree.rpt \
+	  $(OPENROAD) scripts/clock_tree.tcl
+
+test-clock-tree:
+	ODB=$(PNR)/6_final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics bash scripts/test_clock_tree.sh
+
+# Scan shift through every chain of the final netlist, and the bad cases
+scan-shift:
+	bash scripts/scan_shift.sh $(PNR)/zlin_l2vc.v $(PNR)/reports/5_1_stitch_chains.rpt
+
+test-scan-shift:
+	bash scripts/scan_shift/cases.sh $(PNR)/zlin_l2vc.v $(PNR)/reports/5_1_stitch_chains.rpt
+
+# No control output unknown after reset, four-state, in Icarus
+reset-x:
+	scripts/reset_x.sh $(PNR)/zlin_l2vc.v
+
+reset-x-synth: synth
+	scripts/reset_x.sh $(SYNTH)/zlin_l2vc.synth.v
+
+test-reset-x:
+	scripts/reset_x.sh --cases $(PNR)/zlin_l2vc.v
+
+# Power and static drop of both power-virus runs, their maps, and the drop
+# at every clock buffer and clock gate. The full sign-off run gives the
+# workload variant's folder.
+SIGNOFF_OUT ?= build/signoff/zlin_l2vc
+BIST_OUT    ?= build/signoff/zlin_l2vc-bist
+IR_FOLDERS  := workload:$(SIGNOFF_OUT) bist:$(BIST_OUT)
+
+ir:
+	signoff run signoff/zlin_l2vc.toml --only power,ir -D pnr=$(PNR) --out $(SIGNOFF_OUT) -j $(THREADS)
+	signoff run signoff/zlin_l2vc.toml --only power,ir -D pnr=$(PNR) -D workload=bist --out $(BIST_OUT) -j $(THREADS)
+
+ir-maps:
+	for pair in $(IR_FOLDERS); do \
+	  python3 scripts/ir_map.py $${pair#*:}/ir --name $${pair%%:*} --odb $(PNR)/6_final.odb --out runs || exit 1; \
+	done
+
+clock-cell-drop:
+	status=0; for pair in $(IR_FOLDERS); do \
+	  ODB=$(PNR)/6_final.odb IR_DIR=$${pair#*:}/ir REPORT=$${pair#*:}/clock_cell_drop.rpt \
+	    $(OPENROAD) scripts/clock_cell_drop.tcl || status=1; \
+	done; exit $$status
+
+test-clock-cell-drop:
+	ODB=$(PNR)/6_final.odb IR_DIR=$(SIGNOFF_OUT)/ir CASES_DIR=build/signoff/clock_cell_drop_cases bash scripts/test_clock_cell_drop.sh
 
 # From a clean checkout through global placement
 ci-flow:

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/timing.tcl
 
 # ROUTE_STEP is global (6_1_groute), detail (6_2_route) or report
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
@@ -15,19 +16,7 @@ if {$step ni {global detail report}} {
 # Design at the slow and fast corners
 # ----------------------------------------------------------------------------
 
-set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                    $io_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-                    $sram_dir/lib/${tag_macro}_fast_1p32V_m55C.lib \
-                    $sram_dir/lib/${data_macro}_fast_1p32V_m55C.lib]
-
-define_corners slow fast
-read_db $build_dir/[dict get {global 5_2_cts detail 6_1_groute report 6_2_route} $step].odb
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_corners $build_dir/[dict get {global 5_2_cts detail 6_1_groute report 6_2_route} $step].odb
 set ::clock_tree_built 1
 read_constraints
 set_layer_settings
@@ -42,92 +31,6 @@ set scan_in_pins [get_ports {bus_ad[0] bus_ad[1] bus_ad[2] bus_ad[3]
 set_false_path -from $scan_in_pins -to [get_pins */SCD]
 
 set_placement_padding -global -left 1 -right 1
-
-# ----------------------------------------------------------------------------
-# Timing summary
-# ----------------------------------------------------------------------------
-
-set bidirect {}
-foreach port [get_ports bus_*] {
-  if {[get_property $port direction] == "bidirect"} {
-    lappend bidirect [get_full_name $port]
-  }
-}
-
-# Worst slack, total negative slack and failing endpoints of a clock, all
-# paths and those from elsewhere than the bidirectional pins, whose board
-# model adds about 20 ns
-# The paths of one find_timing_paths are freed by the next, so each list is
-# read before the next search.
-proc slack_summary {clock scene delay} {
-  set worst [find_timing_paths -path_group $clock -scenes $scene -path_delay $delay \
-               -group_path_count 1]
-  set result [list [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "inf"}]]
-  set all   [find_timing_paths -path_group $clock -scenes $scene -path_delay $delay \
-               -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
-  set total 0.0
-  set count 0
-  set other_total 0.0
-  set other_count 0
-  foreach path $all {
-    set slack [get_property $path slack]
-    set total [expr {$total + $slack}]
-    incr count
-    if {[get_full_name [get_property $path startpoint]] ni $::bidirect} {
-      set other_total [expr {$other_total + $slack}]
-      incr other_count
-    }
-  }
-  set other [find_timing_paths -path_group $clock -scenes $scene -path_delay $delay \
-               -group_path_count 400 -endpoint_path_count 1]
-  set other_worst inf
-  foreach path $other {
-    if {[get_full_name [get_property $path startpoint]] ni $::bidirect} {
-      set other_worst [get_property $path slack]
-      break
-    }
-  }
-  concat $result $total $count $other_worst $other_total $other_count
-}
-
-proc format_slack {value} {
-  if {$value eq "inf"} {
-    return --
-  }
-  format %.3f $value
-}
-
-proc timing_summary {file} {
-  set report [open $file w]
-  puts $report [format "%-10s %-6s %-6s %9s %10s %7s   %9s %10s %7s" \
-    clock corner check WNS TNS failing "WNS excl." "TNS excl." failing]
-  foreach scene {slow fast} {
-    foreach check {max min} {
-      foreach clock [get_clocks *] {
-        set name [get_name $clock]
-        lassign [slack_summary $name $scene $check] worst total count other other_total other_count
-        puts $report [format "%-10s %-6s %-6s %9s %10.3f %7d   %9s %10.3f %7d" \
-          $name $scene [expr {$check eq "max" ? "setup" : "hold"}] \
-          [format_slack $worst] $total $count [format_slack $other] $other_total $other_count]
-      }
-    }
-  }
-  puts $report ""
-  puts $report "Excl.: paths from the bidirectional bus pins left out."
-  puts $report ""
-  set area 0.0
-  set count 0
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isCore] && ![string match sg13g2_fill* [$master getName]]} {
-      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-      incr count
-    }
-  }
-  puts $report [format "%-28s %12d"       "standard cells"     $count]
-  puts $report [format "%-28s %12.0f um2" "standard cell area" $area]
-  close $report
-}
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -167,11 +70,7 @@ if {$step eq "global"} {
 
   set summary $report_dir/6_1_groute.rpt
   timing_summary $summary
-  report_checks -path_group core_clk -scenes slow -group_path_count 5 \
-    -endpoint_path_count 1 -format end >> $summary
-  report_checks -path_delay min -scenes fast -group_path_count 10 \
-    -endpoint_path_count 1 -format end >> $summary
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+  path_excerpts $summary
   puts [exec head -20 $summary]
 }
 
@@ -218,14 +117,9 @@ if {$step eq "detail"} {
 # In a session of its own, so that it can also read a database whose antenna
 # rounds are still running
 if {$step eq "report"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  load_routed_parasitics $build_dir/6_2_route.spef
   set summary $report_dir/6_2_route.rpt
   timing_summary $summary
-  report_checks -path_group core_clk -scenes slow -group_path_count 5 \
-    -endpoint_path_count 1 -format end >> $summary
-  report_checks -path_delay min -scenes fast -group_path_count 10 \
-    -endpoint_path_count 1 -format end >> $summary
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+  path_excerpts $summary
   puts [exec head -20 $summary]
 }

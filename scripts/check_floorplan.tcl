@@ -25,6 +25,12 @@ proc overlap {a b} {
         [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
 }
 
+# CHECK_STAGE is placed (4_place) or final (6_final)
+set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$check_stage ni {placed final}} {
+  fault "unknown CHECK_STAGE '$check_stage'"
+}
+
 # A bad case from tests/cases changes the settings or the database here.
 if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
@@ -47,7 +53,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && ![string match sg13g2_fill* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }
@@ -56,10 +62,21 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set placed    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set projected [expr {100.0 * ($cell_area * $placed_growth + $macro_area) / $core_area}]
 set target    [expr {100.0 * $target_utilization}]
-puts [format "utilization %.1f %% placed, %.1f %% after the tree and repairs, target %.1f %%" \
-        $placed $projected $target]
-if {$placed > $target + 1.0 || abs($projected - $target) > 2.0} {
-  fault [format "utilization %.1f %% placed, %.1f %% projected, target %.1f %%" $placed $projected $target]
+
+# CHECK_STAGE final judges the routed layout itself, fill cells left out,
+# with the same 2 point band that the placed projection has.
+if {$check_stage eq "final"} {
+  puts [format "utilization %.1f %% routed (%d cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f %%" \
+          $placed [llength $cells] $cell_area $macro_area $core_area $target]
+  if {abs($placed - $target) > 2.0} {
+    fault [format "utilization %.1f %% routed, target %.1f %%" $placed $target]
+  }
+} else {
+  puts [format "utilization %.1f %% placed, %.1f %% after the tree and repairs, target %.1f %%" \
+          $placed $projected $target]
+  if {$placed > $target + 1.0 || abs($projected - $target) > 2.0} {
+    fault [format "utilization %.1f %% placed, %.1f %% projected, target %.1f %%" $placed $projected $target]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -363,7 +380,7 @@ puts "scan flops $scan, plain flops $plain, with scan data connected $stitched"
 if {$plain > 0} {
   fault "$plain flops are not scan flops"
 }
-if {$stitched > 0 && $stitched < $scan} {
+if {($stitched > 0 || $check_stage eq "final") && $stitched < $scan} {
   fault "[expr {$scan - $stitched}] scan flops are left out of the chains"
 }
 
@@ -461,4 +478,4 @@ if {$faults > 0} {
   puts "CHECK-FAIL $faults faults"
   exit 1
 }
-puts "CHECK-PASS floorplan, pads, macros, keep-outs, scan and layers"
+puts "CHECK-PASS $check_stage: utilization, pads, macros, keep-outs, scan, layers and TM2.bR"

@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------------
+# clock.tcl
+# Clock sinks, latency report and leaf balancing
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clock sinks
+# ----------------------------------------------------------------------------
+
+proc sink_pin {iterm} {
+  get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Sink pins of a clock as {net {iterm arrival} ...}, found from its pad
+proc leaf_nets {pad} {
+  set leaves {}
+  set nets [list [[[$::block findInst $pad] findITerm p2c] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate|slgcp)} $master]} {
+        lappend nets [output_net $inst]
+      } else {
+        dict lappend leaves $net [list $iterm [get_property [sink_pin $iterm] arrival_max_rise]]
+      }
+    }
+  }
+  return $leaves
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+proc clock_report {file} {
+  file delete $file
+  foreach scene {slow fast} {
+    report_clock_latency -clocks [all_clocks] -scenes $scene -include_internal_latency >> $file
+  }
+}
+
+# Spread of the late arrivals at the slow corner over every sink of a clock
+proc clock_spread {file} {
+  set report [open $file a]
+  puts $report ""
+  puts $report [format "%-10s %10s %10s %10s" clock "first (ns)" "last (ns)" "spread (ns)"]
+  foreach {clock pad} {core_clk u_pad_core_clk bus_clk u_pad_bus_clk spi_sck u_pad_spi_sck} {
+    lassign [arrival_range [leaf_nets $pad]] first last
+    puts $report [format "%-10s %10.3f %10.3f %10.3f" $clock $first $last [expr {$last - $first}]]
+  }
+  close $report
+}
+
+proc arrival_range {leaves} {
+  set arrivals {}
+  dict for {net sinks} $leaves {
+    lappend arrivals {*}[lmap sink $sinks {lindex $sink 1}]
+  }
+  set sorted [lsort -real $arrivals]
+  list [lindex $sorted 0] [lindex $sorted end]
+}
+
+# ----------------------------------------------------------------------------
+# Leaf balancing
+# ----------------------------------------------------------------------------
+
+# The tree builder balances neither the gated branches nor the macro pins
+# against the free flops. Each leaf net whose sinks all arrive early is
+# delayed by a buffer, or by a delay cell and a buffer, placed among its
+# sinks, in passes until every sink of the clock lies within the window
+# below its latest one, or below a ceiling where one is given. Arrivals are
+# those of the slow corner. The caller gives the step that brings placement
+# and parasitics up to date after a pass, and the prefix of the new cells'
+# names.
+set delay_steps {
+  0.12 {sg13g2_buf_4}
+  0.40 {sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+  0.62 {sg13g2_dlygate4sd2_1 sg13g2_buf_4}
+  0.80 {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
+}
+set delay_count  0
+set delay_prefix clock_delay
+
+# Cells in a chain between the net and all its sinks, at the sinks' centre
+proc delay_leaf {net sinks cells} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set box [[[lindex $sink 0] getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+  }
+  foreach master $cells {
+    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "${::delay_prefix}_[incr ::delay_count]"]
+    set next [odb::dbNet_create $::block "${::delay_prefix}_net_$::delay_count"]
+    $next setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $next
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set net $next
+  }
+  foreach sink $sinks {
+    [lindex $sink 0] connect $net
+  }
+}
+
+proc balance_clock {pad window passes update {ceiling inf}} {
+  set leaves [leaf_nets $pad]
+  lassign [arrival_range $leaves] first last
+  puts [format "%s sinks from %.3f to %.3f ns before balancing" $pad $first $last]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set top [expr {min($last, $ceiling)}]
+    set low [expr {$top - $window}]
+    set added 0
+    dict for {net sinks} $leaves {
+      set arrivals [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+      set need [expr {$low - [lindex $arrivals 0]}]
+      set room [expr {$top - [lindex $arrivals end]}]
+      if {$need <= 0.0} {
+        continue
+      }
+      set choice {}
+      foreach {delay cells} $::delay_steps {
+        if {$delay <= min($need + 0.1, $room)} {
+          set choice $cells
+        }
+      }
+      if {[llength $choice]} {
+        delay_leaf $net $sinks $choice
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+    uplevel #0 $update
+    set leaves [leaf_nets $pad]
+    lassign [arrival_range $leaves] first last
+    puts [format "%s pass %d, %d leaves delayed, sinks from %.3f to %.3f ns" $pad $pass $added $first $last]
+  }
+}

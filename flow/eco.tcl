@@ -1,0 +1,180 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/timing.tcl
+source flow/clock.tcl
+
+# ECO_STEP is repair (6_3_eco) or report
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+if {$step ni {repair report}} {
+  stage_fail "unknown ECO_STEP '$step'"
+}
+
+# ----------------------------------------------------------------------------
+# Design at the slow and fast corners
+# ----------------------------------------------------------------------------
+
+read_corners $build_dir/[dict get {repair 6_2_route report 6_3_eco} $step].odb
+set ::clock_tree_built 1
+read_constraints
+set_layer_settings
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+# In the func mode no SCD pin is selected, and the scan-in pins reach only
+# SCD pins. The shift mode times these paths.
+set scan_in_pins [get_ports {bus_ad[0] bus_ad[1] bus_ad[2] bus_ad[3]
+                             bus_ad[4] bus_ad[5] bus_ad[6] bus_ad[7]}]
+set_false_path -from $scan_in_pins -to [get_pins */SCD]
+
+load_routed_parasitics $build_dir/[dict get {repair 6_2_route report 6_3_eco} $step].spef
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+if {$step eq "repair"} {
+  set summary $report_dir/6_3_eco_before.rpt
+  timing_summary $summary
+  clock_spread $summary
+  path_excerpts $summary
+  puts [exec head -16 $summary]
+
+  # Cells and places before the repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+
+  # --------------------------------------------------------------------------
+  # Clock gate outputs
+  # --------------------------------------------------------------------------
+
+  # A clock gate drives its eight flops without a buffer. Where routing
+  # stretched that net (one clone drove 0.45 pF with a 2.8 ns edge in run
+  # 11), a buffer at the sinks' centre takes the load off the gate.
+  set gate_slew    0.60
+  set gate_buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    set slew [get_property [get_pins [string map {\\ {}} "[$inst getName]/GCLK"]] slew_max]
+    if {$slew <= $gate_slew} {
+      continue
+    }
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr sinks
+      }
+    }
+    incr gate_buffers
+    puts [format "%s drives %d sinks with a %.3f ns edge" [$inst getName] $sinks $slew]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [string map {\\ {}} [$output getName]]] \
+      -location [list [microns [expr {$x / $sinks}]] [microns [expr {$y / $sinks}]]] \
+      -buffer_name clock_gate_buffer_$gate_buffers
+  }
+  puts "clock gate outputs buffered: $gate_buffers"
+
+  # --------------------------------------------------------------------------
+  # Latency balancing
+  # --------------------------------------------------------------------------
+
+  # The tree was balanced on placement parasitics. Routed, the wire-heavy
+  # branches come out late against the leaves that carry delay cells, so the
+  # early leaves are delayed again on the extracted ones, up to a ceiling
+  # below the 3.5 ns insertion limit.
+  set delay_prefix clock_eco_delay
+  balance_clock u_pad_core_clk 0.45 3 {global_connect} 3.35
+  balance_clock u_pad_bus_clk  0.45 2 {global_connect} 3.35
+
+  # --------------------------------------------------------------------------
+  # Timing repair
+  # --------------------------------------------------------------------------
+
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 0.06
+  repair_timing -setup -repair_tns 100
+
+  # Only new and resized cells move: the rest is locked while they are
+  # legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # --------------------------------------------------------------------------
+  # Route again
+  # --------------------------------------------------------------------------
+
+  # The router read its own wires back with DRT-1010 (non-orthogonal wire) on
+  # about 300 nets with extended points, and rerouting only the changed nets
+  # on top of the others left 400,000 shorts (runs 14 and 15). The repaired
+  # placement is therefore routed again from a clean slate, on the same
+  # settings as the route stage.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  pin_access
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/6_3_eco_congestion.rpt
+  repair_antennas -iterations 5 -ratio_margin 30
+  filler_placement $fillers
+  check_placement -verbose
+  set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+  detailed_route \
+    -output_drc $report_dir/6_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+  # Antenna rounds, each with a fresh detailed route. The fillers make way
+  # for the diodes, since legalization cannot move them (DPL-0036).
+  for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas -ratio_margin 10
+    filler_placement $fillers
+    detailed_route \
+      -output_drc $report_dir/6_3_eco_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  }
+  check_antennas -report_file $report_dir/6_3_eco_antennas.rpt
+  global_connect
+  save_stage 6_3_eco
+}
+
+# ----------------------------------------------------------------------------
+# Repaired timing
+# ----------------------------------------------------------------------------
+
+if {$step eq "report"} {
+  set summary $report_dir/6_3_eco.rpt
+  timing_summary $summary
+  clock_spread $summary
+  path_excerpts $summary
+  puts [exec head -24 $summary]
+}

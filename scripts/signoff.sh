@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# signoff.sh
+# Full sign-off run and the project's own checks
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+pnr=${PNR:-build/pnr}
+signoff_out=${SIGNOFF_OUT:-build/signoff/zlin_l2vc}
+bist_out=${BIST_OUT:-build/signoff/zlin_l2vc-bist}
+logs=build/signoff/logs
+mkdir -p "$logs"
+
+passed=0
+open=0
+failed=0
+summary=build/signoff/summary.txt
+: > "$summary"
+
+# A failing own check that stands in signoff/pending under its key is open,
+# not failed, as the command treats its own rows.
+listed() {
+  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+step() {
+  local key=$1
+  shift
+  echo "== $key: $*"
+  if "$@" > "$logs/$key.log" 2>&1; then
+    echo "PASS $key" | tee -a "$summary"
+    passed=$((passed + 1))
+  elif listed "$key"; then
+    tail -n 5 "$logs/$key.log"
+    echo "OPEN $key (listed in signoff/pending, log $logs/$key.log)" | tee -a "$summary"
+    open=$((open + 1))
+  else
+    tail -n 20 "$logs/$key.log"
+    echo "FAIL $key (log $logs/$key.log)" | tee -a "$summary"
+    failed=$((failed + 1))
+  fi
+}
+
+# Layout from a clean build, then the command on the final GDS. The BIST run
+# is the second power-virus workload, judged for power and drop alone.
+make gds PNR="$pnr" THREADS="$threads" || { echo "FAIL layout"; exit 1; }
+signoff run signoff/zlin_l2vc.toml -D pnr="$pnr" -j "$threads" --out "$signoff_out" \
+  2>&1 | tee "$logs/signoff.log"
+verdict=$(tail -n 1 "$logs/signoff.log")
+echo "signoff: $verdict" | tee -a "$summary"
+signoff run signoff/zlin_l2vc.toml -D pnr="$pnr" -D workload=bist --only power,ir \
+  -j "$threads" --out "$bist_out" 2>&1 | tee "$logs/signoff_bist.log"
+echo "signoff bist: $(tail -n 1 "$logs/signoff_bist.log")" | tee -a "$summary"
+
+# Own checks of the final layout and netlist
+export PNR="$pnr" SIGNOFF_OUT="$signoff_out" BIST_OUT="$bist_out" THREADS="$threads"
+step utilization     make check-layout
+step layout_cases    make test-check-layout
+step clock_tree      make clock-tree
+step clock_tree_cases make test-clock-tree
+step clock_cell_drop make clock-cell-drop
+step clock_cell_drop_cases make test-clock-cell-drop
+step ir_maps         make ir-maps
+step scan_shift      make scan-shift
+step scan_shift_cases make test-scan-shift
+step reset_x         make reset-x
+step reset_x_cases   make test-reset-x
+
+echo "own checks: $passed passed, $open open, $failed failed" | tee -a "$summary"
+case "$verdict" in
+  "SIGNOFF PASS"|"SIGNOFF OPEN") ;;
+  *) failed=$((failed + 1)) ;;
+esac
+[ "$failed" -eq 0 ]
