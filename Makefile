@@ -90,7 +90,7 @@ synth:
 floorplan: macros
 
 # The SDC sources its neighbours, so every constraint file counts.
-$(PNR)/netlist.stamp: FORCE
+$(PNR)/netlist.stamp: synth FORCE
 	@mkdir -p $(PNR)
 	@for file in $(NETLIST) $(SDC) $$(ls constraints/*.sdc 2>/dev/null); do echo "$$file"; cat "$$file"; done \
 	  | sha256sum | cut -d' ' -f1 > $@.new
