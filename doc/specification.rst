@@ -416,11 +416,19 @@ own, so it sees a partner's reset at once and the release two of its own
 cycles later. With ``test_mode`` at 1 each synchronizer passes its pin
 straight through.
 
-No register that another domain synchronizes has an asynchronous reset. A
-FIFO side clears its pointers synchronously while its partner is in reset,
+No FIFO pointer that another domain synchronizes has an asynchronous reset.
+A FIFO side clears its pointers synchronously while its partner is in reset,
 and while it has itself been in reset for two of its own cycles. A side
 whose partner is in reset or not ready holds itself cleared and ignores the
-partner's pointer.
+partner's pointer. The level and toggle signals that cross (``core_ready``,
+``bus_quiet``, the buffer-free and parity toggles, and the SPI request and
+acknowledge toggles) do reset asynchronously. A change that such a reset
+causes can reach the other domain's synchronizer at any time, so every
+receiving side ignores the signal while its partner is in reset or not
+ready, and resynchronizes its own copy before it is armed again. The
+crossings check of sign-off does not judge reset-domain crossings, and the
+bench's reset runs (the reset sweep and random resets in every cycle of a
+crossing) are what cover them.
 
 The minimum reset length must cover the longest chain that a reset has to
 clear. The chains are listed below.

@@ -105,6 +105,47 @@ if {$step eq "repair"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 0.06
+
+  # Bus output hold at the fast corner (2 ns after the clock at the pin).
+  # The hold repair does not reach past the pad cell, so a delay cell goes
+  # in front of the data and enable pins of every bus pad that is within
+  # 0.1 ns of missing.
+  set pad_margin 0.10
+  set pad_delays 0
+  foreach port [get_ports bus_*] {
+    if {[get_property $port direction] eq "input"} {
+      continue
+    }
+    set paths [find_timing_paths -to $port -path_delay min -scenes fast -group_path_count 1]
+    if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= $pad_margin} {
+      continue
+    }
+    set bterm [$block findBTerm [get_full_name $port]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set pad [$iterm getInst]
+      foreach pin {c2p c2p_en} {
+        set input [$pad findITerm $pin]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+          continue
+        }
+        set net [$input getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        set location [$driver getLocation]
+        incr pad_delays
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+          -load_pins [get_pins [string map {\\ {}} "[$pad getName]/$pin"]] \
+          -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
+          -buffer_name pad_hold_$pad_delays
+      }
+    }
+  }
+  puts "delay cells before bus pads: $pad_delays"
+
   repair_timing -setup -repair_tns 100
 
   # Only new and resized cells move: the rest is locked while they are
