@@ -18,7 +18,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 .PHONY: ci model bench early all synth floorplan 2_1_floorplan pads macros scan pdn place congestion picture \
         stitch cts groute route eco finish check-floorplan test-check-floorplan check-layout test-check-layout \
-        clock-tree test-clock-tree scan-shift test-scan-shift signoff gds reset-x reset-x-synth test-reset-x ir ir-maps clock-cell-drop test-clock-cell-drop ci-flow clean-pnr
+        clock-tree test-clock-tree scan-shift test-scan-shift signoff gds picture-final reset-x reset-x-synth test-reset-x ir ir-maps clock-cell-drop test-clock-cell-drop ci-flow clean-pnr
 
 all: place check-floorplan
 
@@ -122,6 +122,10 @@ congestion: place
 
 picture: place
 	$(call stage,4_picture,$(OPENROAD) flow/picture.tcl,flow/picture.tcl $(PNR)/4_place.stamp)
+
+# Pictures of the routed chip and its grid
+picture-final: finish
+	$(call stage,6_picture,PICTURE_STAGE=6_final $(OPENROAD) flow/picture.tcl,flow/picture.tcl $(PNR)/6_final.stamp)
 
 # Scan chains by placed location
 stitch: place

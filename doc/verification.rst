@@ -340,7 +340,54 @@ BIST read enable forced on in data macro 0      control  The extra enable falls 
                                                          its BIST port while ``A_BIST_EN`` is low
 ==============================================  =======  ============================================
 
-7. Local runs
+7. Own checks of the netlist and layout
+=======================================
+
+Sign-off does not trace scan chains, simulate in four states or measure the
+clock tree and the drop at clock cells, so the project checks these itself
+on the final netlist and layout. ``make signoff`` runs every one of them
+after the sign-off command. Each check prints one verdict line, and each has
+bad inputs in ``tests/cases`` that it must fail on, run by the target in the
+last column. The checks are listed below.
+
+=====================  ====================================================  =========================
+Check                  Fails when                                            Bad cases
+=====================  ====================================================  =========================
+``scan-shift``         A pattern pushed through a chain from ``bus_ad[n]``   ``test-scan-shift``,
+                       in test mode does not leave ``bus_ad[n+8]`` after     11 cases (swapped,
+                       exactly the chain's length, a flop read by name       broken, floating and
+                       holds another bit than the stitch order predicts, a   stuck links, wrong
+                       bit is unknown, or a chain loses its state while      clock, report faults)
+                       another domain shifts. Icarus, 50 ns shift cycle
+``reset-x``            A control output (``bus_req_n``, ``irq``, every bus   ``test-reset-x``, 5
+                       and SPI output enable, the response drivers) is       cases (reset pin tied
+                       unknown or wrong after the three resets of 200 ns     off on a control flop,
+                       together and each alone, starting from all unknown.   driven enable, unknown
+                       Icarus, four states                                   cell)
+``clock-tree``         Core clock skew over its registers and the 24 macro   ``test-clock-tree``, 10
+                       clock pins exceeds 0.6 ns, or the insertion delay     cases (added load and
+                       from the ``core_clk`` port 3.5 ns, at any corner and  delay, disabled gate,
+                       mode, on sign-off's parasitics, or a sink is missed   missing parasitics)
+``clock-cell-drop``    Any clock buffer, clock gate or delay cell of the     ``test-clock-cell-drop``,
+                       three trees sees more than 1.2 % of 1.2 V between     7 cases (hot buffer,
+                       its own supply pins at the measured power, in         split rails, missing or
+                       either power-virus run                                unparsed data)
+``check-layout``       Utilization of the routed layout (cells without       ``test-check-layout``, 6
+                       fill, and macros, over the core) is more than 2       cases (keep-out, layers,
+                       points from 52 %, a TopMetal2 line wider than 5 um    macro orientation and
+                       lies within 5 um of another over more than 50 um      overlap, pad order,
+                       (TM2.bR), a flop is left out of the chains, or a      TM2.bR)
+                       pad, macro, keep-out or layer rule of the floorplan
+                       is broken
+=====================  ====================================================  =========================
+
+The scan shift simulation gives every flop output a 100 ps delay in a copy
+of the kit's models, because the zero-delay models lose bits behind the
+clock tree. It is therefore no hold check, and shift hold is left to the
+``shift`` mode of the timing check. The SDCs set no clock-path transition
+limit, so no clock slew check is needed.
+
+8. Local runs
 =============
 
 ``tb/run.sh`` builds the bench with Verilator (``--binary --timing``, the kit's

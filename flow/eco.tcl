@@ -87,18 +87,6 @@ if {$step eq "repair"} {
   puts "clock gate outputs buffered: $gate_buffers"
 
   # --------------------------------------------------------------------------
-  # Latency balancing
-  # --------------------------------------------------------------------------
-
-  # The tree was balanced on placement parasitics. Routed, the wire-heavy
-  # branches come out late against the leaves that carry delay cells, so the
-  # early leaves are delayed again on the extracted ones, up to a ceiling
-  # below the 3.5 ns insertion limit.
-  set delay_prefix clock_eco_delay
-  balance_clock u_pad_core_clk 0.45 3 {global_connect} 3.35
-  balance_clock u_pad_bus_clk  0.45 2 {global_connect} 3.35
-
-  # --------------------------------------------------------------------------
   # Timing repair
   # --------------------------------------------------------------------------
 

@@ -98,14 +98,26 @@ on run 13. The router then started from 322,772 and 402,485 violations,
 mostly shorts on Metal3 and Metal5 between the new routes and the wires it
 kept, and did not converge. It was stopped.
 
-Run 16, on run 13's database, keeps the repair and routes the repaired
-placement again from a clean slate, global and detailed, with the route
-stage's settings. The figures are in the run table.
+Run 16, on run 13's database, kept the repair with the latency balancing
+and routed the repaired placement again from a clean slate, global and
+detailed, with the route stage's settings. The balancing had brought the
+core arrivals to 2.209-2.679 ns on the old routes, and the setup repair had
+left no core path failing. The new routes undid both:
 
-4. What stays open
-==================
+=================================  ==============  ==============
+Figure (slow unless marked)        Run 13 routed   Run 16 (ECO)
+=================================  ==============  ==============
+Core arrivals (ns)                 1.792-2.679     1.970-2.807
+Core setup WNS (ns)                -1.773 (92)     -3.014 (81)
+Core hold WNS, fast (ns)           -0.024 (2)      -0.334 (41)
+Bus hold WNS, fast (ns)            -0.160 (38)     -0.155 (39)
+Standard cells                     41,880          43,662
+=================================  ==============  ==============
 
-The balancing on extracted parasitics brings run 13's core arrivals to
-2.209-2.679 ns before the reroute, which then moves them again. The ECO
-stage is judged on the routed result by the project's clock tree check, not
-by its own estimate.
+The 1,350 delay cells of the balancing changed the nets around them enough
+that the second route took other paths, and repair made against the first
+routes does not hold for the second. The flow's ECO stage therefore keeps
+only the repairs that sit at fixed pins: the stretched gate outputs, slew
+and capacitance, setup and hold on extracted parasitics, and the delay
+cells before the bus pads. Latency balancing stays in the tree step, on
+placement parasitics, and the 0.6 ns skew limit is open.

@@ -45,7 +45,7 @@ step() {
 
 # Layout from a clean build, then the command on the final GDS. The BIST run
 # is the second power-virus workload, judged for power and drop alone.
-make gds PNR="$pnr" THREADS="$threads" || { echo "FAIL layout"; exit 1; }
+make gds picture-final PNR="$pnr" THREADS="$threads" || { echo "FAIL layout"; exit 1; }
 signoff run signoff/zlin_l2vc.toml -D pnr="$pnr" -j "$threads" --out "$signoff_out" \
   2>&1 | tee "$logs/signoff.log"
 verdict=$(tail -n 1 "$logs/signoff.log")
