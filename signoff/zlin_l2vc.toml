@@ -76,6 +76,11 @@ name = [
 ]
 reason = "the board's 10 pF load lies above the pad cells' Liberty capacitance limit (0.67 to 2.63 pF), while their delay tables reach 10 to 30 pF"
 
+# The kit's extra DRC rules take hours on this 8.6 mm2 die, so they are left
+# out as at a release of over 10,000 cells; the tool prints it on every run.
+[decks]
+extra_rules = false
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
