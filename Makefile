@@ -153,9 +153,11 @@ eco: route
 finish: eco
 	$(call stage,6_final,$(OPENROAD) flow/finish.tcl,$(COMMON) flow/finish.tcl $(PNR)/6_3_eco.stamp)
 
-# GDS with the kit's cell layouts, seal ring and fill
+# GDS with the kit's cell layouts, seal ring and fill. The kit's seal ring
+# script needs its technology loaded (-n sg13g2).
 gds: finish
-	$(call stage,6_gds,klayout -b -r flow/gds.py -rd def=$(PNR)/6_final.def -rd out=$(PNR)/zlin_l2vc.gds,flow/common.tcl flow/gds.py $(PNR)/6_final.stamp)
+	$(call stage,6_gds,PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r flow/gds.py -rd def=$(PNR)/6_final.def -rd out=$(PNR)/zlin_l2vc.gds,flow/common.tcl flow/gds.py $(PNR)/6_final.stamp)
 
 # Sign-off from a clean build to GDS: the command on both power-virus
 # workloads and the project's own checks (hours, outside CI)

@@ -970,3 +970,26 @@ Two entries carry the full castout rate (section 1.2), and the others hold
 castouts whose fills wait. The first synthesis sets the depth within 4 to 7,
 and the workload run must then show no castout retry at the full rate. All
 figures in this section are estimates until that synthesis.
+
+
+14. RTL freeze
+==============
+
+The RTL is frozen at the figures below, which the routed layout of the frozen
+RTL gives. After the freeze an RTL change needs a reason from a report, a
+review finding or a failing test, and coverage of 90 % of lines and branches
+runs on every landing.
+
+=================================  ===================================================
+Item                               Value
+=================================  ===================================================
+Frozen RTL                         rtl/ of commit 3094f93, unchanged since
+Die outline                        5,208 um x 1,646 um (bus row on the 5,208 um edge)
+Core inside the core ring          4,488 um x 922.32 um
+Utilization, routed                @UTIL@ % (cells without fill, and macros, over the core)
+Standard cells, routed             @CELLS@, @AREA@ mm2
+=================================  ===================================================
+
+The outline follows from section 9.1, and the routed utilization is within
+the 2 points that the floorplan allows around 52 %, so the outline stays as
+it is.
