@@ -123,10 +123,21 @@ DR-19  The SPI port accepted frames while the core     Medium    Frames that ove
 The bench runs named above pass on the RTL at the commit that first
 applied window outcomes before same-edge requests, and both protocol models
 pass with every fix in place while their broken variants fail (Zlin-L2VC
-protocol models, section 3). The flow and sign-off runs named above (timing
-in every mode and corner, the drop checks, the congestion map of the first
-global route) have not been made yet, except the global route at placement,
-which had no overflow. Those findings stay open until their runs pass.
+protocol models, section 3). The flow and sign-off runs named above were
+made in run 17, the first full sign-off run, with the results below.
+
+=====  ===============================================================
+ID     Result of its covering run (run 17)
+=====  ===============================================================
+DR-10  The first global route had no overflow; its congestion map is
+       runs/congestion.png
+DR-11  Static drop 0.269 % of 1.2 V (BIST) and 0.177 % (workload)
+       against 1.6 % at measured power; the own clock-cell check is
+       listed with its figure in runs/signoff.rst
+DR-12  Output hold at the fast corner +0.099 ns with a delay cell
+       before each bus pad that needed one, in every mode
+DR-13  Hold met in every mode and corner, worst +0.051 ns (fast)
+=====  ===============================================================
 
 Two parts are not fully covered. An error that arises inside a data macro in
 use is not detected (DR-18). The exact cycle of DR-14 depends on the phase

@@ -986,8 +986,8 @@ Item                               Value
 Frozen RTL                         rtl/ of commit 3094f93, unchanged since
 Die outline                        5,208 um x 1,646 um (bus row on the 5,208 um edge)
 Core inside the core ring          4,488 um x 922.32 um
-Utilization, routed                @UTIL@ % (cells without fill, and macros, over the core)
-Standard cells, routed             @CELLS@, @AREA@ mm2
+Utilization, routed                53.9 % (cells without fill, and macros, over the core; run 17)
+Standard cells, routed             42,218, 0.833 mm2 (run 17)
 =================================  ===================================================
 
 The outline follows from section 9.1, and the routed utilization is within

@@ -50,6 +50,19 @@ Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold
                                                  (extracted)                (584),
                                                                             -1.139 slow
                                                                             (563)
+12   3094f93, flow 9b1a71e     detailed route    -0.840         -17.894     -0.187 fast   0         0      0.789 mm2
+                                                 (SPEF)                     (39)
+13   as run 12, gate groups    detailed route    -1.773         -46.678     -0.160 fast   0         0      0.830 mm2
+     by span                                     (SPEF)                     (38)
+14   as run 11                 ECO, stopped      --             --          --            --        --     --
+                                                 (DRT-1010)
+15   runs 12 and 13            ECO, stopped      --             --          --            0         322k,  --
+                                                 (shorts)                                           402k
+16   as run 13                 ECO with          -3.014         -22.184     -0.334 fast   0         0      0.853 mm2
+                               balancing,                                   (41)
+                               routed again
+17   3094f93, flow 7f696d2,    ECO, GDS,         -2.944         -20.426     +0.051 fast   0         0      0.833 mm2,
+     clean checkout            sign-off run                                 +0.146 slow                      53.9 % util.
 ===  ========================  ================  =============  ==========  ============  ========  =====  ==============
 
 Runs 6 to 11 continue from a placement of run 4's netlist through scan
@@ -58,6 +71,13 @@ scan_stitch.rst, cts_balance.rst and route_first.rst). Their timing has
 propagated clocks on global-route parasitics (extracted ones in run 11),
 leaves out the 39 bus input paths from the bidirectional pins, and gives
 hold at the fast corner with the number of failing ends.
+
+From run 12 on, routed timing is read from the extracted parasitics written
+to a SPEF and read back, with the capacitance of the kit's interconnect
+corners (record route_eco.rst). Run 17 is ``make signoff`` from a clean
+checkout: it repeats run 13 exactly up to detailed route, and its ECO stage
+keeps only the repairs at fixed pins. Its figures, and those of the
+sign-off run on it, are in signoff.rst.
 
 Runs 4 and 5 are the chip at its chosen size. In run 5 the bus clock is
 +4.663 ns on every path that does not start at a bidirectional bus pin, and
@@ -86,10 +106,22 @@ place_first.rst           Setup repair and test-pin buffering at placement (runs
 scan_stitch.rst           Scan chain order and the scan-in timing gap (run 6)
 cts_balance.rst           Clock gate clones, latency balancing, root buffers (6 to 8)
 route_first.rst           Global and detailed route of the chip (runs 7 to 11)
+route_eco.rst             Routed timing, gate groups and the ECO stage (12 to 16)
+signoff.rst               The first full sign-off run (run 17)
 bus_inputs.rst            Bus inputs on the bidirectional pins (runs 2 to 5)
 ========================  ==========================================================
 
-3. Placement
+3. Pictures
+===========
+
+routed.png shows the routed chip of run 17, and congestion.png the routing
+congestion of the first global route of run 17's placement (clock nets left
+for their trees), which had no overflow on any layer: Metal2 17.4 %, Metal3
+20.4 %, Metal4 3.9 % and Metal5 10.0 % of their capacity in use. The
+heaviest use is in the bank channel and the three channels between the data
+macros, as DR-10 foresaw.
+
+4. Placement
 ============
 
 The picture place.png shows run 5 after placement. The bus region below the
