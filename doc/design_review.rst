@@ -132,8 +132,8 @@ ID     Result of its covering run (run 17)
 DR-10  The first global route had no overflow; its congestion map is
        runs/congestion.png
 DR-11  Static drop 0.269 % of 1.2 V (BIST) and 0.177 % (workload)
-       against 1.6 % at measured power; the own clock-cell check is
-       listed with its figure in runs/signoff.rst
+       against 1.6 % at measured power; 0.521 % at the worst clock
+       cell against 1.2 %
 DR-12  Output hold at the fast corner +0.099 ns with a delay cell
        before each bus pad that needed one, in every mode
 DR-13  Hold met in every mode and corner, worst +0.051 ns (fast)

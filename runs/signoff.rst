@@ -113,7 +113,13 @@ Limit at measured power  1.6 %           1.6 %
 =======================  ==============  ==============
 
 The BIST run is the power virus for the core supply. The worst drop sits at
-the core clock buffers just below the tag row in the bus region.
+the core clock buffers just below the tag row in the bus region, as the maps
+ir_bist_vdd.png, ir_bist_vss.png, ir_workload_vdd.png and
+ir_workload_vss.png show. The project's clock-cell check read all 5,715
+clock buffers, gates and delay cells of the three trees. The worst, VDD drop
+plus VSS rise at its own pins, is 6.25 mV (0.521 % of 1.2 V) in the BIST run
+and 4.13 mV (0.344 %) in the workload run, at clkbuf_5_13__f_core_clk_in,
+against 14.4 mV (1.2 %).
 
 5. Other checks
 ===============

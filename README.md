@@ -51,7 +51,7 @@ same run.
 | Core clock skew | 0.6 ns | 0.746 ns slow, 0.517 typ, 0.376 fast; open | own `clock-tree`, run 17 |
 | Core clock insertion from the pad | 3.5 ns | 2.612 ns slow | own `clock-tree`, run 17 |
 | Static IR drop at 1.25 x power-virus power | 2 % per rail (1.6 % at measured power) | 0.269 % (BIST, 132.6 mW), 0.177 % (workload, 130.6 mW) | `ir`, run 17 |
-| Drop at clock buffers and gates | 1.2 % at measured power | see `runs/signoff.rst` | own `clock-cell-drop`, run 17 |
+| Drop at clock buffers and gates | 1.2 % at measured power | 0.521 % (6.25 mV, BIST), 0.344 % (workload), worst at the core tree in the bus region | own `clock-cell-drop`, run 17 |
 | Utilization | 52 % | 53.9 % routed (cells 0.833 mm2, macros 1.399 mm2) | own `check-layout`, run 17 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | met | own `check-layout`, run 17 |
 | Cell count | about 30,000 | 29,578 at synthesis, 42,218 routed | `size`, run 17 |
