@@ -186,7 +186,8 @@ for name in metals:
     drawn = top.shapes(layer(numbers[name], 0)).size()
     filled = top.shapes(layer(numbers[name], 22)).size()
     if drawn != def_shapes[name] or filled != def_fills[name]:
-        misses.append("%s: %d wires in the DEF, %d in the GDS" % (name, def_shapes[name], drawn))
+        misses.append("%s: %d wires and %d fill shapes in the DEF, %d and %d in the GDS"
+                      % (name, def_shapes[name], def_fills[name], drawn, filled))
 for name in sorted(set(def_vias) | set(gds_vias)):
     cell = layout.cell("VIA_" + name)
     if cell is None or cell.is_empty() or def_vias[name] != gds_vias[name]:
@@ -256,6 +257,8 @@ edge_box = None
 for parameter in seal_pcell.get_parameters():
     if parameter.name == "edgeBox":
         edge_box = float(re.sub("[a-zA-Z]+", "", parameter.default))
+if edge_box is None:
+    fail("the kit's seal ring has no edgeBox parameter")
 width  = die.width() * dbu - 2 * edge_box
 height = die.height() * dbu - 2 * edge_box
 seal = layout.add_pcell_variant(seal_library, seal_pcell.id(),

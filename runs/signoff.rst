@@ -133,7 +133,31 @@ netlist with the scan pins held off. Crossings, coverage (97.6 % of lines,
 grid, antennas, placement and the macros passed. The scan shift simulation
 and the four-state reset simulation passed on the final netlist.
 
-6. Not run
+6. Own checks
+=============
+
+``make signoff`` ran the project's own checks after the command, each with its
+bad cases. Their results are listed below.
+
+=========================  ======  ==========================================
+Check                      Result  Figure
+=========================  ======  ==========================================
+check-layout               pass    53.9 % utilization, TM2.bR met, 7,081 of
+                                   7,081 flops in the chains
+test-check-layout          pass    6 of 6 bad cases caught
+clock-tree                 open    core skew 0.746 ns at slow (0.6 ns)
+test-clock-tree            open    10 of 10 bad cases caught; the final
+                                   database itself fails on skew
+clock-cell-drop            pass    0.521 % worst (1.2 %)
+test-clock-cell-drop       pass    7 of 7 bad cases caught
+ir-maps                    pass    four maps drawn
+scan-shift                 pass    8 chains, 7,081 flops, 0 wrong bits
+test-scan-shift            pass    11 of 11 bad cases caught
+reset-x                    pass    516 checks, 0 unknown
+test-reset-x               pass    5 of 5 bad cases caught
+=========================  ======  ==========================================
+
+7. Not run
 ==========
 
 The kit's extra DRC rules were left out, as at a release of over 10,000
