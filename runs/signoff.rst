@@ -162,5 +162,8 @@ test-reset-x               pass    5 of 5 bad cases caught
 
 The kit's extra DRC rules were left out, as at a release of over 10,000
 cells. The lock comparison had no locked folder in the clean checkout's
-place. The record check had no row before this run; a run with
-``--record`` gives it.
+place. The record check had no row before this run. A second run
+of the command with ``--record`` on the same database gave the same
+verdict and figures and wrote them to signoff.csv. Both runs read the
+pending list at their start, before it existed, so neither printed the
+verdict that the list gives.

@@ -20,8 +20,10 @@ The design is **not signed off**. The first full pass is done: `make
 signoff` rebuilt the chip from a clean checkout to GDS (run 17 of
 `runs/README.rst`) and ran the sign-off command on it in every mode, with
 both power-virus workloads, and then the project's own checks. The verdict
-was SIGNOFF FAIL, with every miss now listed in `signoff/pending`; with that
-list the same run reads SIGNOFF OPEN. Function, equivalence, crossings, hold
+was SIGNOFF FAIL, and every miss is now listed in `signoff/pending` with its
+figure, so that the next run reads SIGNOFF OPEN unless something new fails
+(no run has yet been made with the list in place). `runs/signoff.csv` holds
+the run's recorded figures. Function, equivalence, crossings, hold
 in every mode and corner, LVS, the grid, IR drop and BIST on the final
 netlist pass. Setup, the electrical limits, clock slew, core clock skew, a
 DRC class on the grid's top vias and the top-layer rule are open.
