@@ -201,9 +201,9 @@ if {$step eq "build"} {
   detailed_placement
   estimate_parasitics -placement
 
-  # Gate outputs over 0.2 ns at the slow corner get a buffer before the
+  # Gate outputs over 0.17 ns at the slow corner get a buffer before the
   # balancing sees them, as the ECO stage does on the routed ones.
-  puts "clock gate outputs buffered: [buffer_gate_outputs 0.20 sg13g2_buf_8 clock_gate_buffer]"
+  puts "clock gate outputs buffered: [buffer_gate_outputs 0.17 sg13g2_buf_8 clock_gate_buffer]"
   global_connect
   detailed_placement
   estimate_parasitics -placement

@@ -55,9 +55,11 @@ if {$step eq "repair"} {
   # Clock tree on routed parasitics
   # --------------------------------------------------------------------------
 
-  # Gate outputs over 0.2 ns at the slow corner come to about 150 ps at the
-  # typical one, the clock pin slew limit there.
-  set gate_buffers [buffer_gate_outputs 0.20 sg13g2_buf_8 eco_gate_buffer]
+  # A gate output's edge at typical is about 0.87 times its edge at slow,
+  # and the clock pin slew limit at typical is 150 ps. Run 19 buffered gate
+  # outputs over 0.20 ns at slow and left 8 pins at 174 ps at typical, so the
+  # threshold is 0.17 ns.
+  set gate_buffers [buffer_gate_outputs 0.17 sg13g2_buf_8 eco_gate_buffer]
   puts "clock gate outputs buffered: $gate_buffers"
 
   # The tree was balanced on placement parasitics, and the routed arrivals
@@ -118,7 +120,10 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
 
   repair_timing -setup -repair_tns 100 -setup_margin 0.05
-  repair_timing -hold -hold_margin 0.06
+  # The second detailed route below moves hold by up to about 0.07 ns: run
+  # 19 repaired at a 0.06 ns margin and left a macro input at -0.008 ns at
+  # fast after it.
+  repair_timing -hold -hold_margin 0.10
 
   # Bus output hold at the fast corner (2 ns after the clock at the pin).
   # The hold repair does not reach past the pad cell, so a delay cell goes

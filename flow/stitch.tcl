@@ -227,8 +227,23 @@ proc q_net {flop} {
 
 set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 
+# In shift mode the tester's scan-in edge reaches a chain's first flop while
+# that flop's clock is still on its way through the tree: run 19 missed shift
+# hold there by 0.222 ns at slow on two chains. The flow repairs hold in func,
+# where these paths carry no hold check, so each chain enters through a delay
+# cell beside its first flop.
+set scan_in_delay sg13g2_dlygate4sd3_1
+
 foreach chain [lsort -integer [array names order]] {
   set previous [[[$block findInst u_pad_bus_ad_$chain] findITerm p2c] getNet]
+  set first [lindex $order($chain) 0]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $scan_in_delay] u_scan_in_delay_$chain]
+  set delayed [odb::dbNet_create $block u_scan_in_delay_net_$chain]
+  [$delay findITerm A] connect $previous
+  [$delay findITerm X] connect $delayed
+  $delay setLocation {*}[$first getLocation]
+  $delay setPlacementStatus PLACED
+  set previous $delayed
   foreach flop $order($chain) {
     connect $flop SCD $previous
     connect $flop SCE $scan_enable
@@ -288,6 +303,7 @@ unset_case_analysis $test_ports
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_ports
 
+global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
