@@ -113,6 +113,39 @@ module zl_async_fifo #(
     end
   end
 
-  assign rd_data = storage[rd_bin[ADDR-1:0]];
+  // Read word register. At each edge it takes the entry that rd_bin points
+  // to after that edge, so in every cycle it holds what a combinational read
+  // at rd_bin would give: an entry that the reader can use (rd_empty low)
+  // was written at a writer edge ahead of the reader edge that took its
+  // Gray pointer into the first synchronizer stage, and the SDC bounds the
+  // word's path to this register to at most half a reader period. The
+  // reader's logic then starts at a flip-flop, not behind the pointer's read
+  // multiplexer.
+  logic [WIDTH-1:0] rd_word_here;
+  logic [WIDTH-1:0] rd_word_next;
+
+  assign rd_word_here = storage[rd_bin[ADDR-1:0]];
+  assign rd_word_next = storage[rd_bin_next[ADDR-1:0]];
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
+      rd_data <= storage[0];
+    end else if (rd_pop) begin
+      rd_data <= rd_word_next;
+    end else begin
+      rd_data <= rd_word_here;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Whenever the reader can use the word, the register holds the entry at
+  // the read pointer, as a combinational read would.
+  always @(posedge rd_clk) begin
+    if (rd_rst_n && rd_peer_n && !rd_empty) begin
+      assert (rd_data == rd_word_here)
+        else $error("zl_async_fifo: read word register differs from the entry at the read pointer");
+    end
+  end
+`endif
 
 endmodule
