@@ -28,9 +28,10 @@ set_false_path -hold -from [get_clocks bus_clk] -to [get_clocks core_clk]
 # after the one whose first synchronizer stage took that entry's Gray write
 # pointer, so the word must settle within one core period less the
 # pointer's own path. Its paths from the FIFO words are bounded to half a
-# core period. Before synthesis there is no such register to find.
-set req_words [get_cells -quiet {u_core.u_req_fifo.storage*}]
-set req_word_register [get_cells -quiet {u_core.u_req_fifo.rd_data*}]
+# core period. Before synthesis there is no such register to find, and the
+# layout's tie cells take the flops' names, so only flops are matched.
+set req_words [get_cells -quiet -filter {ref_name =~ sg13g2_*df*} {u_core.u_req_fifo.storage*}]
+set req_word_register [get_cells -quiet -filter {ref_name =~ sg13g2_*df*} {u_core.u_req_fifo.rd_data*}]
 if {[llength $req_words] || [llength $req_word_register]} {
   if {[llength $req_word_register] != 45} {
     error "[info script]: [llength $req_word_register] request FIFO read word flops, 45 expected"
