@@ -108,6 +108,37 @@ if {$step eq "repair"} {
   }
   puts "long routed nets buffered at their driver: $long_nets"
 
+  # --------------------------------------------------------------------------
+  # Macro input pins
+  # --------------------------------------------------------------------------
+
+  # The SRAM inputs allow a 0.595 ns edge at slow and 0.476 ns at typical,
+  # and a net's edge grows along its routed wire after the driver. Run 19
+  # left tag macro 2's A_WEN at 1.84 ns where its net crossed the tag row, so
+  # every macro input whose routed edge exceeds 0.55 ns at slow gets a
+  # sg13g2_buf_4 beside the pin.
+  set macro_pin_buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [sink_pin $iterm]
+      if {[get_property $pin slew_max] <= 0.55} {
+        continue
+      }
+      set box [$iterm getBBox]
+      incr macro_pin_buffers
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+        -buffer_name macro_pin_buffer_$macro_pin_buffers
+    }
+  }
+  puts "macro input pins buffered: $macro_pin_buffers"
+
   # The test enable of the clock gates is held by case analysis, which the
   # repair skips, so it is lifted for the electrical repair.
   set test_ports [get_ports {test_mode scan_en}]
