@@ -113,37 +113,38 @@ module zl_async_fifo #(
     end
   end
 
-  // Read word register. At each edge it takes the entry that rd_bin points
-  // to after that edge, so in every cycle it holds what a combinational read
-  // at rd_bin would give: an entry that the reader can use (rd_empty low)
-  // was written at a writer edge ahead of the reader edge that took its
-  // Gray pointer into the first synchronizer stage, and the SDC bounds the
-  // word's path to this register to at most half a reader period. The
-  // reader's logic then starts at a flip-flop, not behind the pointer's read
-  // multiplexer.
+  // Read word registers. At each edge one register takes the entry at the
+  // read pointer (entry 0 on a clear) and the other the entry after it, and
+  // the pop of that edge selects between them in the next cycle, so a pop
+  // reaches no storage multiplexer before the edge. In every cycle with
+  // rd_empty low the selected word equals the entry at the read pointer:
+  // that entry was written at a writer edge ahead of the reader edge that
+  // took its Gray pointer into the first synchronizer stage, and the SDC
+  // bounds the word's path to these registers to at most half a reader
+  // period.
   logic [WIDTH-1:0] rd_word_here;
   logic [WIDTH-1:0] rd_word_next;
-
-  assign rd_word_here = storage[rd_bin[ADDR-1:0]];
-  assign rd_word_next = storage[rd_bin_next[ADDR-1:0]];
+  logic             rd_popped;
 
   always_ff @(posedge rd_clk) begin
-    if (rd_clear) begin
-      rd_data <= storage[0];
-    end else if (rd_pop) begin
-      rd_data <= rd_word_next;
-    end else begin
-      rd_data <= rd_word_here;
-    end
+    rd_word_here <= rd_clear ? storage[0] : storage[rd_bin[ADDR-1:0]];
+    rd_word_next <= storage[rd_bin_next[ADDR-1:0]];
+    rd_popped    <= rd_pop & ~rd_clear;
   end
 
+  assign rd_data = rd_popped ? rd_word_next : rd_word_here;
+
 `ifndef SYNTHESIS
-  // Whenever the reader can use the word, the register holds the entry at
-  // the read pointer, as a combinational read would.
+  // Whenever the reader can use the word, it is the entry at the read
+  // pointer, as a combinational read would give.
+  logic [WIDTH-1:0] rd_head;
+
+  assign rd_head = storage[rd_bin[ADDR-1:0]];
+
   always @(posedge rd_clk) begin
     if (rd_rst_n && rd_peer_n && !rd_empty) begin
-      assert (rd_data == rd_word_here)
-        else $error("zl_async_fifo: read word register differs from the entry at the read pointer");
+      assert (rd_data == rd_head)
+        else $error("zl_async_fifo: read word differs from the entry at the read pointer");
     end
   end
 `endif
