@@ -124,11 +124,11 @@ if {$step eq "build"} {
   # --------------------------------------------------------------------------
 
   # The kit's Liberty limits every pin to a fanout of 8, clock nets included,
-  # so leaf clusters hold at most 8 sinks. The tree's wires get a buffer
-  # every 200 um: at 600 um, run 20's first tree step left a 1.06 ns edge at
-  # a leaf buffer's input, 0.84 ns on that one wire, and the latest core
-  # sink at 3.63 ns on placement parasitics against the 3.5 ns insertion
-  # limit. Non-default rules stay off the tree nets, because
+  # so leaf clusters hold at most 8 sinks. The trunk from each pad gets a
+  # buffer every 600 um. At 200 um the latest core sink came 0.11 ns earlier
+  # at the tree step (3.52 against 3.63 ns), but global route then kept 215
+  # gcells over at the mouths of the data macro gaps, against 14 (runs 21
+  # and 20). Non-default rules stay off the tree nets, because
   # repair_timing stops on them later (ODB-0445). Only the pad nets are named,
   # so the gates and their clones drive their eight flops directly. The tree
   # builder counts the gates and the macro clock pins as macro sinks, whose
@@ -138,7 +138,7 @@ if {$step eq "build"} {
   # diameter.
   set cluster_size     8
   set cluster_diameter 120
-  set buffer_distance  200
+  set buffer_distance  600
 
   clock_tree_synthesis \
     -clk_nets {core_clk_in bus_clk_in spi_sck_in} \

@@ -33,10 +33,10 @@ set_placement_padding -global -left 1 -right 1
 if {$step eq "global"} {
   # The gate buffers and delay cells of the tree step sit at the mouths of
   # the bank channel, where run 19's first global route kept four gcells one
-  # track over on the horizontal layers. Those layers keep back a little
-  # less here than at placement.
-  set_global_routing_layer_adjustment Metal3 0.45
-  set_global_routing_layer_adjustment Metal5 0.10
+  # track over on the horizontal layers, and run 20's fourteen. Those layers
+  # keep back less here than at placement.
+  set_global_routing_layer_adjustment Metal3 0.40
+  set_global_routing_layer_adjustment Metal5 0.05
 
   pin_access
   global_route -congestion_iterations 50 -verbose \
