@@ -90,7 +90,7 @@ Port            Dir  Domain    Function
 ``rd_rst_n``    in   read
 ``rd_peer_n``   in   read      Writer's reset as seen in the read domain
 ``rd_en``       in   read      Pop, ignored when empty
-``rd_data``     out  read      Head word, valid when not empty
+``rd_data``     out  read      Head word (registered), valid when not empty
 ``rd_empty``    out  read
 ==============  ===  ========  =================================================
 
@@ -100,6 +100,22 @@ while it has itself been in reset for at least two of its cycles, which is
 after the peer has seen that reset. A side whose peer is in reset shows
 itself empty or full and ignores the peer's pointer. The storage array has no
 reset.
+
+The head word comes from two read word registers. At every read edge one
+takes the entry at the read pointer (entry 0 on a clear) and the other the
+entry after it, and the pop of that edge, also registered, selects between
+them in the next cycle. In every cycle in which the FIFO is not empty the
+selected word equals the entry at the read pointer, as a combinational read
+would, while the reader's logic starts at a flip-flop and a pop reaches no
+storage multiplexer before the next edge. An entry becomes readable two read
+edges after the write edge that moves its pointer, and the registers take it
+at the second of them. The word paths into the request FIFO's registers are
+therefore bounded to half a core period, so that a word settles before that
+edge whatever the pointer's own path delay. The registers were added in the
+closure step. With the combinational read, the tag macros' enables missed
+setup by 1.184 ns at slow (run 19), and with a single register that took the
+next entry on a pop, the pop's path back into it missed by 0.764 ns at the
+tree step (run 20).
 
 4. Messages between the domains
 ===============================

@@ -350,11 +350,15 @@ The items below are not checked by the bench.
 6. Mutants
 ==========
 
-The mutant check of ``signoff`` catches 28 of 30 mutants over all modules
-and 17 of 20 in control logic, against bars of 26 and 14. The capture stall
-of the order run catches two mutants that the other runs miss. An inverted
-write enable of capture entry 4, beat 7, corrupts the last beat of the fifth
-held line, and a castout kind forced in the forward decision retries every
+The mutant check of ``signoff`` catches 29 of 30 mutants over all modules
+and 18 of 20 in control logic, against bars of 26 and 14 (function run of
+commit 277c190, with the read word registers of the crossing FIFOs). Seven
+mutants were proved to change no output and were drawn again, and one, a
+BIST memory enable forced on in data macro 0, was set aside by the check
+because it changes only the pins of an idle macro. The capture stall of the
+order run catches two mutants that the other runs miss. An inverted write
+enable of capture entry 4, beat 7, corrupts the last beat of the fifth held
+line, and a castout kind forced in the forward decision retries every
 address phase while all capture entries are busy.
 
 No test at the pins can catch the survivors listed in the table below.
@@ -365,10 +369,6 @@ Survivor                                        Draw     Reason
 Capture entry 6 left out of the fill-busy test  all      The next fill issues one core cycle early,
                                                          after the data write of entry 6 has ended.
                                                          The specification leaves install timing open
-Tag macro 2 BIST write enable inverted          all      Writes are dropped and each read writes the
-                                                         expected value through, so a good macro
-                                                         passes. The sweep after BIST rewrites every
-                                                         tag
 BIST ``done`` without reset                     control  The next run clears ``done`` before the core
                                                          control samples it, and the pass flags are
                                                          taken only at the end of a run
@@ -378,10 +378,15 @@ Slot 10 dirty sample inverted                   control  An outcome is kept in t
                                                          the FIFO is full only in the first bus cycle
                                                          of a core reset, and the outcome kept then is
                                                          discarded in the next cycle
-BIST read enable forced on in data macro 0      control  The extra enable falls in cycles with no
-                                                         read or write enable, and the macro ignores
-                                                         its BIST port while ``A_BIST_EN`` is low
 ==============================================  =======  ============================================
+
+The read word of ``zl_async_fifo`` carries a simulation assertion that it
+equals the entry at the read pointer whenever the reader is out of reset and
+the FIFO is not empty. With the registered pop held low, so that a pop never
+selects the next entry, 8 of the 17 bench runs fail on it (workload, bist,
+order, two reset runs and the three random runs). A single read word
+register that ignored pops failed the same 8 runs. With the committed RTL
+every run passes.
 
 7. Own checks of the netlist and layout
 =======================================
