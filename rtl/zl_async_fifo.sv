@@ -143,7 +143,7 @@ module zl_async_fifo #(
 
   always @(posedge rd_clk) begin
     if (rd_rst_n && rd_peer_n && !rd_empty) begin
-      assert (rd_data == rd_head)
+      assert (rd_data === rd_head)
         else $error("zl_async_fifo: read word differs from the entry at the read pointer");
     end
   end
