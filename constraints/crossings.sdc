@@ -26,15 +26,16 @@ set_false_path -hold -from [get_clocks bus_clk] -to [get_clocks core_clk]
 
 # The request FIFO's read word registers take an entry at the core edge
 # after the one whose first synchronizer stage took that entry's Gray write
-# pointer, so the word must settle within one core period less the
-# pointer's own path. Their paths from the FIFO words are bounded to half a
-# core period. Before synthesis there are no such registers to find, and the
-# layout's tie cells take the flops' names, so only flops are matched.
+# pointer, so the word must settle within one core period plus the
+# pointer's own path, which may be near zero. Their paths from the FIFO
+# words are bounded to half a core period. Before synthesis there are no
+# such flops to find, and the layout's tie cells take the flops' names, so
+# only flops are matched, and both sets must be whole.
 set req_words [get_cells -quiet -filter {ref_name =~ sg13g2_*df*} {u_core.u_req_fifo.storage*}]
 set req_word_registers [get_cells -quiet -filter {ref_name =~ sg13g2_*df*} {u_core.u_req_fifo.rd_word_*}]
 if {[llength $req_words] || [llength $req_word_registers]} {
-  if {[llength $req_word_registers] != 90} {
-    error "[info script]: [llength $req_word_registers] request FIFO read word flops, 90 expected"
+  if {[llength $req_words] != 360 || [llength $req_word_registers] != 90} {
+    error "[info script]: [llength $req_words] request FIFO word flops and [llength $req_word_registers] read word flops, 360 and 90 expected"
   }
   # Request FIFO words to the read word registers, half a core period
   set_max_delay [expr {$period(core_clk) / 2.0}] -ignore_clock_latency -from $req_words -to $req_word_registers

@@ -47,7 +47,7 @@ reason = "Gray-coded FIFO pointers, registered without an asynchronous reset and
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_req_fifo.storage", "u_core.u_res_fifo.storage"]
-reason = "A FIFO word is written at the edge that moves the Gray write pointer, and the reader uses it only once rd_empty, computed from the synchronized pointer, has fallen two reader edges later. The reader's word register (rd_data) takes the entry at its read pointer at every reader edge, and holds a usable word from the edge at which rd_empty falls. The SDC bounds the word's path to one period of the faster clock, and to half a core period into the request FIFO's word register, and a word is not overwritten until the read pointer has crossed back."
+reason = "A FIFO word is written at the edge that moves the Gray write pointer, and the reader uses it only once rd_empty, computed from the synchronized pointer, has fallen two reader edges later. Two read word registers load the entry at the read pointer and the one after it at every reader edge, and may take a changing word while rd_empty is high; the registered pop selects between them, and the word is used only from the edge at which rd_empty falls, when its entry has been stable for a reader period. The SDC bounds the word's path to one period of the faster clock, and to half a core period into the request FIFO's read word registers, and a word is not overwritten until the read pointer has crossed back."
 
 # ============================================================================
 # Handshakes and toggles
