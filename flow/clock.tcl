@@ -259,3 +259,56 @@ proc buffer_gate_outputs {slew_limit master prefix} {
   }
   return $count
 }
+
+# ----------------------------------------------------------------------------
+# Slow tree wires
+# ----------------------------------------------------------------------------
+
+# Loads of a tree net whose edge exceeds the limit at the slow corner move
+# behind a buffer halfway between the net's driver and their centre. Nets
+# that a pad or a clock gate drives are left to the root buffers and the
+# gate-output buffers.
+proc buffer_slow_clock_loads {slew_limit master prefix} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [get_property [sink_pin $iterm] slew_max] > $slew_limit} {
+        lappend slow $iterm
+      }
+    }
+    if {$driver eq "" || [llength $slow] == 0 || ![[$driver getMaster] isCore] ||
+        [string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $slow {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set box [$driver getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2 + $x / [llength $slow]) / 2}]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2 + $y / [llength $slow]) / 2}]
+    incr count
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "${prefix}_$count"]
+    set next [odb::dbNet_create $::block "${prefix}_net_$count"]
+    $next setSigType CLOCK
+    foreach iterm $slow {
+      $iterm disconnect
+      $iterm connect $next
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  return $count
+}

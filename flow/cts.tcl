@@ -204,6 +204,15 @@ if {$step eq "build"} {
   detailed_placement
   estimate_parasitics -placement
 
+  # Routed tree wires came out up to four times slower than their placement
+  # estimate: in run 21 a leaf buffer's input had 0.34 ns estimated and
+  # 1.36 ns routed, 0.95 ns on that one wire, which put six sinks over the
+  # 3.5 ns insertion limit. Loads over 0.3 ns at slow get a buffer halfway.
+  puts "slow clock wires buffered: [buffer_slow_clock_loads 0.3 sg13g2_buf_16 clock_wire_buffer]"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+
   # Gate outputs over 0.17 ns at the slow corner get a buffer before the
   # balancing sees them, as the ECO stage does on the routed ones.
   puts "clock gate outputs buffered: [buffer_gate_outputs 0.17 sg13g2_buf_8 clock_gate_buffer]"
