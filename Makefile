@@ -17,7 +17,7 @@ export NETLIST SDC PNR
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 .PHONY: ci model bench early all synth floorplan 2_1_floorplan pads macros scan pdn place congestion picture \
-        stitch cts groute route eco finish check-floorplan test-check-floorplan check-layout test-check-layout \
+        stitch cts groute route eco fix finish check-floorplan test-check-floorplan check-layout test-check-layout \
         clock-tree test-clock-tree scan-shift test-scan-shift signoff gds picture-final reset-x reset-x-synth test-reset-x ir ir-maps ir-report clock-cell-drop test-clock-cell-drop ci-flow clean-pnr \
         views test-views pad-list
 
@@ -150,9 +150,14 @@ route: groute
 eco: route
 	$(call stage,6_3_eco,{ ECO_STEP=repair $(OPENROAD) flow/eco.tcl && ECO_STEP=report $(OPENROAD) flow/eco.tcl; },$(COMMON) flow/timing.tcl flow/clock.tcl flow/eco.tcl $(PNR)/6_2_route.stamp)
 
+# Last timing fixes on the extracted parasitics of the ECO's layout, by
+# sizing and delay cells, reported in a fresh session
+fix: eco
+	$(call stage,6_4_fix,{ FIX_STEP=repair $(OPENROAD) flow/fix.tcl && FIX_STEP=report $(OPENROAD) flow/fix.tcl; },$(COMMON) flow/timing.tcl flow/fix.tcl $(PNR)/6_3_eco.stamp)
+
 # Final database, DEF and netlists
-finish: eco
-	$(call stage,6_final,$(OPENROAD) flow/finish.tcl,$(COMMON) flow/finish.tcl $(PNR)/6_3_eco.stamp)
+finish: fix
+	$(call stage,6_final,$(OPENROAD) flow/finish.tcl,$(COMMON) flow/finish.tcl $(PNR)/6_4_fix.stamp)
 
 # GDS with the kit's cell layouts, seal ring and fill. The kit's seal ring
 # script needs its technology loaded (-n sg13g2).

@@ -208,25 +208,27 @@ shifting. Capture uses the functional clocks.
 
 The eight chains enter on ``bus_ad[7:0]`` and leave on ``bus_ad[15:8]``,
 which the chip then drives, so the tester must not drive those pads. All
-three clocks shift at up to 20 MHz from their own pads. The chains of run 17,
+three clocks shift at up to 20 MHz from their own pads. The chains of run 22,
 from the stitch report of its layout, are listed below.
 
 =====  ===============  ================  ============  ======  ============
 Chain  Scan in          Scan out          Clock         Flops   Wire (mm)
 =====  ===============  ================  ============  ======  ============
-0      ``bus_ad[0]``    ``bus_ad[8]``     ``core_clk``  1,089   35.6
-1      ``bus_ad[1]``    ``bus_ad[9]``     ``core_clk``  1,089   29.4
-2      ``bus_ad[2]``    ``bus_ad[10]``    ``core_clk``  1,089   32.7
-3      ``bus_ad[3]``    ``bus_ad[11]``    ``core_clk``  1,090   23.7
-4      ``bus_ad[4]``    ``bus_ad[12]``    ``bus_clk``   875     25.2
-5      ``bus_ad[5]``    ``bus_ad[13]``    ``bus_clk``   875     22.1
-6      ``bus_ad[6]``    ``bus_ad[14]``    ``bus_clk``   875     23.1
-7      ``bus_ad[7]``    ``bus_ad[15]``    ``spi_sck``   99      3.7
+0      ``bus_ad[0]``    ``bus_ad[8]``     ``core_clk``  1,112   40.5
+1      ``bus_ad[1]``    ``bus_ad[9]``     ``core_clk``  1,112   38.8
+2      ``bus_ad[2]``    ``bus_ad[10]``    ``core_clk``  1,112   26.7
+3      ``bus_ad[3]``    ``bus_ad[11]``    ``core_clk``  1,112   25.6
+4      ``bus_ad[4]``    ``bus_ad[12]``    ``bus_clk``   880     27.1
+5      ``bus_ad[5]``    ``bus_ad[13]``    ``bus_clk``   880     26.3
+6      ``bus_ad[6]``    ``bus_ad[14]``    ``bus_clk``   880     25.9
+7      ``bus_ad[7]``    ``bus_ad[15]``    ``spi_sck``   99      8.0
 =====  ===============  ================  ============  ======  ============
 
-The chains hold all 7,081 flops. A load of the longest chain takes 1,090
-shifts, or 54.5 us at 20 MHz. Chains do not cross domains, so each chain
-shifts on its own clock and needs no lockup latch.
+The chains hold all 7,187 flops. A load of the longest chain takes 1,112
+shifts, or 55.6 us at 20 MHz. Chains do not cross domains, so each chain
+shifts on its own clock and needs no lockup latch. Each chain enters
+through a delay cell beside its first flop, which holds the scan-in pad's
+edge clear of the flop's clock in shift.
 
 7.3 Memory BIST over SPI
 ------------------------

@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 
-read_db $build_dir/6_3_eco.odb
+read_db $build_dir/6_4_fix.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

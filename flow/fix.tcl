@@ -1,0 +1,162 @@
+# ----------------------------------------------------------------------------
+# fix.tcl
+# Last timing fixes on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/timing.tcl
+
+# FIX_STEP is repair (6_4_fix) or report
+set step [expr {[info exists ::env(FIX_STEP)] ? $::env(FIX_STEP) : "repair"}]
+if {$step ni {repair report}} {
+  stage_fail "unknown FIX_STEP '$step'"
+}
+
+# ----------------------------------------------------------------------------
+# Design at the slow and fast corners
+# ----------------------------------------------------------------------------
+
+set start [dict get {repair 6_3_eco report 6_4_fix} $step]
+read_corners $build_dir/$start.odb
+set ::clock_tree_built 1
+read_constraints
+set_layer_settings
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+load_routed_parasitics $build_dir/$start.spef
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Delay cells in front of the data and enable pins of every bus pad whose
+# output hold at fast lies within the margin
+proc delay_bus_pads {margin prefix} {
+  set count 0
+  foreach port [get_ports bus_*] {
+    if {[get_property $port direction] eq "input"} {
+      continue
+    }
+    set paths [find_timing_paths -to $port -path_delay min -scenes fast -group_path_count 1]
+    if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= $margin} {
+      continue
+    }
+    set bterm [$::block findBTerm [get_full_name $port]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set pad [$iterm getInst]
+      foreach pin {c2p c2p_en} {
+        set input [$pad findITerm $pin]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+          continue
+        }
+        set location [$pad getLocation]
+        foreach other [[$input getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set location [[$other getInst] getLocation]
+          }
+        }
+        incr count
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+          -load_pins [get_pins [string map {\\ {}} "[$pad getName]/$pin"]] \
+          -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
+          -buffer_name ${prefix}_$count
+      }
+    }
+  }
+  return $count
+}
+
+if {$step eq "repair"} {
+  set summary $report_dir/6_4_fix_before.rpt
+  timing_summary $summary
+  path_excerpts $summary
+  puts [exec head -16 $summary]
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+
+  set_global_routing_layer_adjustment Metal3 0.40
+  set_global_routing_layer_adjustment Metal5 0.05
+  global_route -start_incremental
+
+  # --------------------------------------------------------------------------
+  # Repair on the extracted parasitics
+  # --------------------------------------------------------------------------
+
+  # The ECO stage buffers nets on the SPEF, where its new nets have no wire,
+  # and some of its buffers came out too small once routed: run 21 kept a
+  # sg13g2_buf_1 into 0.41 pF (2.0 ns) on a BIST comparator's input, and its
+  # macro input hold moved by up to 0.18 ns. Here every net is extracted, so
+  # setup is repaired by sizing alone, which keeps each wire's load, and hold
+  # by delay cells.
+  set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+  repair_timing -setup -repair_tns 100 -setup_margin 0.03 {*}$setup_moves
+  repair_timing -hold -hold_margin 0.05
+  puts "delay cells before bus pads: [delay_bus_pads 0.05 pad_fix_hold]"
+  repair_timing -setup -repair_tns 100 -setup_margin 0.03 {*}$setup_moves
+
+  # Only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $report_dir/6_4_fix_congestion.rpt
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+
+  # --------------------------------------------------------------------------
+  # Route again on the kept guides
+  # --------------------------------------------------------------------------
+
+  # As in the ECO stage, the wires are removed and every net keeps its
+  # guide, so only the changed nets take new paths.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+  detailed_route \
+    -output_drc $report_dir/6_4_fix_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas -ratio_margin 10
+    filler_placement $fillers
+    detailed_route \
+      -output_drc $report_dir/6_4_fix_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  }
+  check_antennas -report_file $report_dir/6_4_fix_antennas.rpt
+  global_connect
+  save_stage 6_4_fix
+}
+
+# ----------------------------------------------------------------------------
+# Fixed timing
+# ----------------------------------------------------------------------------
+
+if {$step eq "report"} {
+  set summary $report_dir/6_4_fix.rpt
+  timing_summary $summary
+  path_excerpts $summary
+  puts [exec head -24 $summary]
+}

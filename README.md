@@ -113,7 +113,7 @@ is needed only for `make model`.
 | `make model` | Both Murphi models and their broken variants |
 | `make place` | Synthesis, floorplan, pads, macros, scan, grid and global placement |
 | `make congestion` | Global route of the placed design and its congestion map |
-| `make stitch cts groute route eco finish gds` | Scan stitching, clock trees, routes, the ECO on extracted parasitics, final views and GDS, outside CI |
+| `make stitch cts groute route eco fix finish gds` | Scan stitching, clock trees, routes, the ECO and the last fixes on extracted parasitics, final views and GDS, outside CI |
 | `make signoff` | From a clean checkout: the layout to GDS, the sign-off command on both power-virus workloads, and the own checks (about 3 hours) |
 | `make views pad-list ir-report` | Hand-off views of the final layout read back by their tools, the pad list and the IR report (after `make signoff`) |
 | `make check-layout scan-shift reset-x clock-tree clock-cell-drop ir-maps` | The own checks of the final layout and netlist, each with a `test-` target for its bad cases |
