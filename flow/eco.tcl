@@ -146,6 +146,20 @@ if {$step eq "repair"} {
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 $test_ports
 
+  # On the SPEF the repair sees no wire on the nets it makes, so it sizes
+  # its buffers for their pins alone: run 21 kept a sg13g2_buf_1 that it had
+  # put on a twelve-load net, which drove 0.41 pF with a 2.6 ns edge once
+  # routed. Its new buffers below sg13g2_buf_4 are made sg13g2_buf_4.
+  set buffer_4 [[ord::get_db] findMaster sg13g2_buf_4]
+  set small_buffers 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      $inst swapMaster $buffer_4
+      incr small_buffers
+    }
+  }
+  puts "new buffers made sg13g2_buf_4: $small_buffers"
+
   # --------------------------------------------------------------------------
   # Timing repair
   # --------------------------------------------------------------------------

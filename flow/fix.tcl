@@ -83,6 +83,86 @@ if {$step eq "repair"} {
   global_route -start_incremental
 
   # --------------------------------------------------------------------------
+  # Clock sinks and slow buffer outputs
+  # --------------------------------------------------------------------------
+
+  # The clock pins allow 150 ps at typical, about 0.17 ns at slow. In run 21
+  # 46 pins were over, behind balancing buffers (sg13g2_buf_4 into eight
+  # routed flops) and at the far end of an SPI tree buffer's net. A buffer
+  # driver below sg13g2_buf_16 is sized up one step, which keeps its routed
+  # net, and the slow sinks of any other driver move behind a sg13g2_buf_8
+  # at their centre.
+  set next_size {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set clock_resized 0
+  set clock_buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+        set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        if {[get_property $pin slew_max] > 0.17} {
+          lappend slow $iterm
+        }
+      }
+    }
+    if {$driver eq "" || [llength $slow] == 0} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[dict exists $next_size $master]} {
+      $driver swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+      incr clock_resized
+    } else {
+      set x 0
+      set y 0
+      foreach iterm $slow {
+        set box [[$iterm getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      incr clock_buffers
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_sink_buffer_$clock_buffers]
+      set next [odb::dbNet_create $block clock_sink_buffer_net_$clock_buffers]
+      $next setSigType CLOCK
+      foreach iterm $slow {
+        $iterm disconnect
+        $iterm connect $next
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $next
+      $buffer setLocation [expr {$x / [llength $slow]}] [expr {$y / [llength $slow]}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "clock sink drivers sized up: $clock_resized, sink buffers added: $clock_buffers"
+
+  # The ECO's buffers on long nets that still have a slow edge once routed
+  # (run 21: 13 pins over the cells' 2.5 ns limit at slow) are sized up to
+  # sg13g2_buf_8.
+  set buffer_8 [[ord::get_db] findMaster sg13g2_buf_8]
+  set slow_resized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[get_property [get_pins [string map {\\ {}} "[$inst getName]/X"]] slew_max] > 1.5} {
+      $inst swapMaster $buffer_8
+      incr slow_resized
+    }
+  }
+  puts "slow buffers sized up: $slow_resized"
+
+  # --------------------------------------------------------------------------
   # Repair on the extracted parasitics
   # --------------------------------------------------------------------------
 

@@ -89,13 +89,18 @@ set core_right  [expr {$die_width - $core_left}]
 set core_width  [expr {$core_right - $core_left}]
 
 # ----------------------------------------------------------------------------
-# Core height from utilization
+# Core height
 # ----------------------------------------------------------------------------
 
-# Cells grow by scan replacement now and by the clock tree and repairs later.
+# The first synthesis set the core height from utilization (922.32 um, so a
+# die of 5,208 x 1,646 um), and the outline is now frozen. A later netlist
+# keeps it: run 21's, with the FIFO read word registers, would have grown
+# the die to 1,653 um. Cells grow by scan replacement now and by the clock
+# tree and repairs later, and the utilization planned at this height is
+# reported.
+set core_height 922.32
 set layout_area [expr {($cell_area + $scan_area) * $layout_growth}]
-set core_area   [expr {($layout_area + $macro_area) / $target_utilization}]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+set core_area   [expr {$core_width * $core_height}]
 set core_top    [expr {$core_bottom + $core_height}]
 set die_height  [expr {ceil($core_top + $pad_ring + $core_margin)}]
 
@@ -124,7 +129,7 @@ puts $report [format "%-28s %12.0f um2" "cell area, synthesis"     $cell_area]
 puts $report [format "%-28s %12.0f um2" "scan replacement"         $scan_area]
 puts $report [format "%-28s %12.0f um2" "cell area, after layout"  $layout_area]
 puts $report [format "%-28s %12.0f um2" "macro area"               $macro_area]
-puts $report [format "%-28s %12.0f um2" "core area at target"      $core_area]
+puts $report [format "%-28s %12.0f um2" "core area"                $core_area]
 puts $report [format "%-28s %12.2f um"  "core width"               $core_width]
 puts $report [format "%-28s %12.2f um"  "core height"              $core_height]
 puts $report [format "%-28s %12.2f um"  "bus region"               $bus_region]

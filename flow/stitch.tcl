@@ -229,21 +229,24 @@ set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 
 # In shift mode the tester's scan-in edge reaches a chain's first flop while
 # that flop's clock is still on its way through the tree: run 19 missed shift
-# hold there by 0.222 ns at slow on two chains. The flow repairs hold in func,
-# where these paths carry no hold check, so each chain enters through a delay
-# cell beside its first flop.
+# hold there by 0.222 ns at slow on two chains, and run 21, with one delay
+# cell of 0.68 ns and a leaf that the ECO had delayed to 3.23 ns, by 0.138
+# ns. The flow repairs hold in func, where these paths carry no hold check,
+# so each chain enters through two delay cells beside its first flop.
 set scan_in_delay sg13g2_dlygate4sd3_1
 
 foreach chain [lsort -integer [array names order]] {
   set previous [[[$block findInst u_pad_bus_ad_$chain] findITerm p2c] getNet]
   set first [lindex $order($chain) 0]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $scan_in_delay] u_scan_in_delay_$chain]
-  set delayed [odb::dbNet_create $block u_scan_in_delay_net_$chain]
-  [$delay findITerm A] connect $previous
-  [$delay findITerm X] connect $delayed
-  $delay setLocation {*}[$first getLocation]
-  $delay setPlacementStatus PLACED
-  set previous $delayed
+  foreach stage {0 1} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $scan_in_delay] u_scan_in_delay_${chain}_$stage]
+    set delayed [odb::dbNet_create $block u_scan_in_delay_net_${chain}_$stage]
+    [$delay findITerm A] connect $previous
+    [$delay findITerm X] connect $delayed
+    $delay setLocation {*}[$first getLocation]
+    $delay setPlacementStatus PLACED
+    set previous $delayed
+  }
   foreach flop $order($chain) {
     connect $flop SCD $previous
     connect $flop SCE $scan_enable
