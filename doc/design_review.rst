@@ -140,32 +140,32 @@ DR-24  The reset-tree rule also rebuilds the SPI       Low       Specification s
        frame reset (49 pins) and the SPI copy of the             every reset net over 32 pins and      port's reset pins (run 19)
        core reset (41), which the specification did              lists the four nets (chip 6.1)
        not name
-DR-25  A word is now first used at the edge after    Medium    The request FIFO's word paths into    Sign-off setup on the bound (run
-       the one whose first synchronizer stage took               the read word registers are bounded   21); a delayed-write model of the
-       its pointer, so it must settle within one                 to half a core period; the response   FIFO alone failed near 8 ns, where
-       reader period plus the pointer's path. The                FIFO keeps 15 ns under its general    the combinational read held to
-       general 8.333 ns bound does not give that on              bound (microarchitecture 3)           about 16 ns
-       the request FIFO
-DR-26  The assertion compared with ``==``, which      Low       Compared with ``===``                 Every bench run (17 of 17 pass)
-       fires on a word with an unknown bit in a
-       four-state simulator (2,560 false fires on
-       the FIFO alone in Icarus)
-DR-27  The word bound's count check matched the       High      Only flops are matched                Placement stage of run 21, CI's
-       placement step's tie cells, which take their                                                   early check
+DR-25  A word is now first used at the edge after the  Medium    The request FIFO's word paths into    Sign-off setup on the bound (run
+       one whose first synchronizer stage took its               the read word registers are bounded   23); a delayed-write model of the
+       pointer, so it must settle within one reader              to half a core period; the response   FIFO alone failed near 8 ns, where
+       period plus the pointer's path. The general               FIFO keeps 15 ns under its general    the combinational read held to about
+       8.333 ns bound does not give that on the                  bound (microarchitecture 3)           16 ns
+       request FIFO
+DR-26  The assertion compared with ``==``, which       Low       Compared with ``===``                 Every bench run (17 of 17 pass)
+       fires on a word with an unknown bit in a four-
+       state simulator (2,560 false fires on the FIFO
+       alone in Icarus)
+DR-27  The word bound's count check matched the        High      Only flops are matched                Placement stage of runs 21 to 23,
+       placement step's tie cells, which take their                                                    CI's early check
        flops' names, and stopped the flow
-DR-28  With the storage flops not found, the bound    Medium    Both sets are required whole (360     The bound reads on run 21's placed
-       was dropped with a warning only, and the                  and 90 flops)                         database; a count of 361 stops it
-       paths fell back to 8.333 ns
-DR-29  The clear term of the here register and the    Low       None; the terms stay, and a mutant    Open: the mutant check of run 21's
-       ``~rd_clear`` of the registered pop are                   drawn there would need a bench run    RTL drew neither
-       redundant, since every clear lasts two reader             with a clear shorter than two edges,
-       edges; removing either passes every run                   which the reset rules exclude
-DR-30  The crossing reason called the read word a     Low       Reason rewritten; SDC comment         Crossings check (run 21)
+DR-28  With the storage flops not found, the bound     Medium    Both sets are required whole (360     Run 23's constraints; a count of 361
+       was dropped with a warning only, and the paths            and 90 flops)                         stops the reading on run 21's placed
+       fell back to 8.333 ns                                                                           database
+DR-29  The clear term of the here register and the     Low       None; the terms stay. A mutant drawn  Open: the mutant check of commit
+       ``~rd_clear`` of the registered pop are                   there would need a clear shorter      277c190 drew neither
+       redundant, since every clear lasts two reader             than two edges, which the reset
+       edges; removing either passes every run                   rules exclude
+DR-30  The crossing reason called the read word a      Low       Reason rewritten; SDC comment         Crossings check (run 23)
        register and did not say that the registers               corrected
        load while the FIFO is empty; the SDC comment
        said "less" the pointer's path
-DR-31  The 90 word registers of the request FIFO      Low       None                                  Power check on both workloads (run
-       clock in every core cycle                                                                      21)
+DR-31  The 90 word registers of the request FIFO       Low       None                                  Power check on both workloads (run
+       clock in every core cycle                                                                       23)
 =====  ==============================================  ========  ====================================  ====================================
 
 

@@ -908,8 +908,13 @@ The steps below keep the tree within its limits after routing.
 =================================  ============================================
 Step                               Rule
 =================================  ============================================
+Slow tree wire                     Loads of a tree net whose edge exceeds
+                                   0.3 ns at slow on placement parasitics move
+                                   behind a ``sg13g2_buf_16`` halfway between
+                                   the driver and their centre, at the tree
+                                   step
 Gate output buffer                 A ``sg13g2_buf_8`` at the sinks' centre
-                                   where a gate's edge exceeds 0.20 ns at the
+                                   where a gate's edge exceeds 0.17 ns at the
                                    slow corner (about 150 ps at the typical
                                    one), at the tree step and again on the
                                    routed edges at the ECO step
@@ -918,6 +923,11 @@ Leaf balancing at the tree step    A buffer, or a delay cell and a buffer, on
                                    before the latest, on placement parasitics
 Leaf balancing at the ECO step     The same on extracted parasitics, within
                                    0.45 ns, before the timing repair
+Slow clock sink                    After the ECO, on extracted parasitics, a
+                                   buffer driving a flop clock pin over
+                                   0.17 ns at slow is sized up one step, and
+                                   the slow sinks of any other driver get a
+                                   ``sg13g2_buf_8`` at their centre
 Fanout                             No tree buffer drives more than eight pins;
                                    a larger leaf is split by position
 =================================  ============================================

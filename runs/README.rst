@@ -68,6 +68,14 @@ Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold
 19   3094f93, commit bc8612e,  ECO, GDS,         -1.184         -3.297      -0.008 fast   0         0      0.861 mm2,
      clean clone               sign-off run                                 (1), -0.005                      54.6 % util.
                                                                             slow (1)
+20   read word register,       global route,     -0.764         -24.066     +0.022 fast   14        --     0.855 mm2
+     commit f8ed456, clean     stopped           (tree step)
+     clone                     (GRT-0116)
+21   two read word registers,  ECO, GDS,         -0.247         -0.801      -0.079 fast   0         0      0.879 mm2,
+     commit 10b8dcd, clean     sign-off run                                 (14)                             die 1,653 um
+     clone                                                                                                   high
+22   commit 5db0404, clean     ECO, stopped      +0.034         0.000       -0.081 fast   --        --     --
+     clone                     (die outline)     (tree step)                bus (4)
 ===  ========================  ================  =============  ==========  ============  ========  =====  ==============
 
 Runs 6 to 11 continue from a placement of run 4's netlist through scan
@@ -90,6 +98,14 @@ clone, with fitted layer values, reset trees, shared tie cells, the new
 clock steps and the new ECO stage, restarted from the stage that changed
 after each of its first tries stopped (records rc_correlation.rst,
 grid_topvia.rst, pad_load.rst and closure.rst).
+
+Runs 20 to 23 are ``make signoff`` in clean clones with the crossing FIFOs'
+read word registers (record closure_23.rst). Run 20 stopped at global route,
+and run 21 was restarted once from the tree step with the tree's buffer
+distance and the global-route layer values that route it. Run 22 was
+stopped in its ECO stage once run 21's sign-off had shown that the die had
+grown with the netlist, and run 23 is the full run of commit 9139a52 with
+the frozen outline.
 
 Runs 4 and 5 are the chip at its chosen size. In run 5 the bus clock is
 +4.663 ns on every path that does not start at a bidirectional bus pin, and
@@ -121,6 +137,11 @@ route_first.rst           Global and detailed route of the chip (runs 7 to 11)
 route_eco.rst             Routed timing, gate groups and the ECO stage (12 to 16)
 signoff.rst               The first full sign-off run (run 17)
 bus_inputs.rst            Bus inputs on the bidirectional pins (runs 2 to 5)
+rc_correlation.rst        Estimated and extracted layer values (run 17)
+grid_topvia.rst           Top-via arrays of the grid (run 17)
+pad_load.rst              Board load on the pad pins (run 19)
+closure.rst               Closure runs 18 and 19, by class
+closure_23.rst            Closure runs 20 to 23, by class
 ========================  ==========================================================
 
 3. Pictures
