@@ -46,7 +46,7 @@ if {$step eq "repair"} {
   # The global router takes the routed guides as its starting point, and
   # every net that the repair touches is marked for a new guide. Metal3 and
   # Metal5 keep back as much as at the route stage.
-  set_global_routing_layer_adjustment Metal3 0.40
+  set_global_routing_layer_adjustment Metal3 0.35
   set_global_routing_layer_adjustment Metal5 0.05
   global_route -start_incremental
 

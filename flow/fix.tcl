@@ -78,7 +78,7 @@ if {$step eq "repair"} {
   }
   remove_fillers
 
-  set_global_routing_layer_adjustment Metal3 0.40
+  set_global_routing_layer_adjustment Metal3 0.35
   set_global_routing_layer_adjustment Metal5 0.05
   global_route -start_incremental
 

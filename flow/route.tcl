@@ -33,9 +33,10 @@ set_placement_padding -global -left 1 -right 1
 if {$step eq "global"} {
   # The gate buffers and delay cells of the tree step sit at the mouths of
   # the bank channel, where run 19's first global route kept four gcells one
-  # track over on the horizontal layers, and run 20's fourteen. Those layers
+  # track over on the horizontal layers, run 20's fourteen and run 23's one
+  # on Metal3 (26 of 25 tracks at the corner of data macro 6). Those layers
   # keep back less here than at placement.
-  set_global_routing_layer_adjustment Metal3 0.40
+  set_global_routing_layer_adjustment Metal3 0.35
   set_global_routing_layer_adjustment Metal5 0.05
 
   pin_access
