@@ -207,6 +207,25 @@ DR-24  Removal met at fast on every SPI reset pin (+0.396 ns worst of
        all)
 =====  ===============================================================
 
+The findings of the fourth review are covered by run 23 and by the bench
+at commit 277c190, with the results below.
+
+=====  ===============================================================
+ID     Result of its covering run
+=====  ===============================================================
+DR-25  The request FIFO's word paths into the read word registers met
+       their half-period bound with 1.572 ns to spare at slow (run 23)
+DR-26  17 of 17 bench runs pass with the ``===`` comparison
+DR-27  Placement and every later stage of run 23 read the bound; CI's
+       early check passes
+DR-28  Run 23's constraints found 360 and 90 flops; a count of 361
+       stopped the reading on run 21's placed database
+DR-29  Open; neither redundant term was drawn by the mutant check
+DR-30  Crossings passed, 17 of 17 items (run 23)
+DR-31  Clock power 21.9 mW of 152.4 mW in the workload run (run 23),
+       within the power and drop limits
+=====  ===============================================================
+
 Two parts are not fully covered. An error that arises inside a data macro in
 use is not detected (DR-18). The exact cycle of DR-14 depends on the phase
 between the core and bus clocks, which a bench run reaches only by chance, so

@@ -76,6 +76,8 @@ Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold
      clone                                                                                                   high
 22   commit 5db0404, clean     ECO, stopped      +0.034         0.000       -0.081 fast   --        --     --
      clone                     (die outline)     (tree step)                bus (4)
+23   commit 0113675, clean     fix stage, GDS,   -0.141         -1.900      +0.057 fast   0         0      0.868 mm2,
+     clone                     sign-off run                                 +0.072 slow                      54.8 % util.
 ===  ========================  ================  =============  ==========  ============  ========  =====  ==============
 
 Runs 6 to 11 continue from a placement of run 4's netlist through scan
@@ -105,7 +107,7 @@ and run 21 was restarted once from the tree step with the tree's buffer
 distance and the global-route layer values that route it. Run 22 was
 stopped in its ECO stage once run 21's sign-off had shown that the die had
 grown with the netlist, and run 23 is the full run of commit 9139a52 with
-the frozen outline.
+the frozen outline, restarted once from global route at commit 0113675.
 
 Runs 4 and 5 are the chip at its chosen size. In run 5 the bus clock is
 +4.663 ns on every path that does not start at a bidirectional bus pin, and
@@ -147,7 +149,7 @@ closure_23.rst            Closure runs 20 to 23, by class
 3. Pictures
 ===========
 
-routed.png shows the routed chip of run 17, and congestion.png the routing
+routed.png shows the routed chip of run 23, and congestion.png the routing
 congestion of the first global route of run 17's placement (clock nets left
 for their trees), which had no overflow on any layer: Metal2 17.4 %, Metal3
 20.4 %, Metal4 3.9 % and Metal5 10.0 % of their capacity in use. The
