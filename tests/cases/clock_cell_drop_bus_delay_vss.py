@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # clock_cell_drop_bus_delay_vss.py
-# Bad case: 20 mV VSS rise at one bus clock delay cell
+# Bad case: 20 mV VSS rise at one bus clock balancing cell
 # ----------------------------------------------------------------------------
 
 import csv
@@ -14,8 +14,11 @@ good_dir, cell_table, out_dir = sys.argv[1:4]
 
 with open(cell_table, newline="") as handle:
     cells = list(csv.DictReader(handle, delimiter="\t"))
-delay = min((cell for cell in cells if cell["kind"] == "delay" and cell["clock"] == "bus_clk"),
-            key=lambda cell: float(cell["sum_mv"]))
+# The balancing cells of the bus clock are delay cells, or buffers alone
+# where a leaf needed little delay (run 23 has only the buffers).
+balancing = [cell for cell in cells if cell["clock"] == "bus_clk"
+             and (cell["kind"] == "delay" or cell["instance"].startswith("clock_delay_"))]
+delay = min(balancing, key=lambda cell: float(cell["sum_mv"]))
 x, y = float(delay["x_um"]), float(delay["y_um"])
 
 os.makedirs(out_dir, exist_ok=True)
