@@ -38,8 +38,9 @@ equivalence, crossings, the gate simulations, power and IR drop pass on the
 final GDS.
 
 The RTL is that of commit 3094f93 with one change that a report line called
-for: the read word registers of `zl_async_fifo` (commits 3a75007 and
-277c190, reviewed as DR-25 to DR-31). The die is 5,208 x 1,646 um.
+for: the read word registers of `zl_async_fifo` (commits 6161ed4 and
+277c190, and the assertion's comparison in f857fa9; reviewed as DR-25 to
+DR-31). The die is 5,208 x 1,646 um.
 
 The table below gives each target against the measured result. Layout,
 sign-off, bench, coverage and mutant figures come from run 23 (commit
