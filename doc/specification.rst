@@ -1087,13 +1087,17 @@ runs on every landing.
 =================================  ===================================================
 Item                               Value
 =================================  ===================================================
-Frozen RTL                         rtl/ of commit 3094f93, unchanged since
+Frozen RTL                         rtl/ of commit 3094f93, changed since only by
+                                   the crossing FIFOs' read word registers
+                                   (commits 6161ed4, 277c190 and f857fa9, for run
+                                   19's setup report line at the tag macros)
 Die outline                        5,208 um x 1,646 um (bus row on the 5,208 um edge)
 Core inside the core ring          4,488 um x 922.32 um
 Utilization, routed                53.9 % (cells without fill, and macros, over the core; run 17)
 Standard cells, routed             42,218, 0.833 mm2 (run 17)
 =================================  ===================================================
 
-The outline follows from section 9.1, and the routed utilization is within
-the 2 points that the floorplan allows around 52 %, so the outline stays as
-it is.
+The outline follows from section 9.1, and the routed utilization of the
+frozen RTL was within the 2 points that the floorplan allows around 52 %,
+so the outline stays as it is. The floorplan keeps it for later netlists
+(run 23: 54.8 % routed, open).
