@@ -43,6 +43,37 @@ step() {
   fi
 }
 
+# The command's last line starts with its verdict and goes on with the run's
+# name and counts. PASS, and OPEN (all that failed stands in the pending
+# list), are accepted; PARTIAL, FAIL, ERROR or a missing line are not. The
+# judgement is tried on known lines first, so that a wrong pattern stops the
+# run before the layout is built.
+verdict_ok() {
+  case "$1" in
+    "SIGNOFF PASS "*|"SIGNOFF OPEN "*) return 0 ;;
+    *) return 1 ;;
+  esac
+}
+# The BIST run checks power and ir alone, so its verdict is PARTIAL; a
+# failed or open item in it fails.
+bist_ok() {
+  case "$1" in
+    *failed*|*"open:"*) return 1 ;;
+    "SIGNOFF PARTIAL "*) return 0 ;;
+    *) return 1 ;;
+  esac
+}
+for line in "SIGNOFF PASS x: 30 passed" "SIGNOFF OPEN x: 26 passed; open: sdc"; do
+  verdict_ok "$line" || { echo "FAIL verdict judgement rejects: $line"; exit 1; }
+done
+for line in "SIGNOFF FAIL x: 24 passed" "SIGNOFF PARTIAL x: 2 passed" "SIGNOFF ERROR x" "" "SIGNOFF OPENED"; do
+  verdict_ok "$line" && { echo "FAIL verdict judgement accepts: $line"; exit 1; }
+done
+bist_ok "SIGNOFF PARTIAL x: 2 passed; not run: lock" || { echo "FAIL BIST judgement rejects a pass"; exit 1; }
+for line in "SIGNOFF PARTIAL x: 1 passed; failed: ir; not run: lock" "SIGNOFF FAIL x: 1 passed; failed: ir" ""; do
+  bist_ok "$line" && { echo "FAIL BIST judgement accepts: $line"; exit 1; }
+done
+
 # Layout from a clean build, then the command on the final GDS. The BIST run
 # is the second power-virus workload, judged for power and drop alone.
 make gds picture-final PNR="$pnr" THREADS="$threads" || { echo "FAIL layout"; exit 1; }
@@ -52,7 +83,8 @@ verdict=$(tail -n 1 "$logs/signoff.log")
 echo "signoff: $verdict" | tee -a "$summary"
 signoff run signoff/zlin_l2vc.toml -D pnr="$pnr" -D workload=bist --only power,ir \
   -j "$threads" --out "$bist_out" 2>&1 | tee "$logs/signoff_bist.log"
-echo "signoff bist: $(tail -n 1 "$logs/signoff_bist.log")" | tee -a "$summary"
+bist_verdict=$(tail -n 1 "$logs/signoff_bist.log")
+echo "signoff bist: $bist_verdict" | tee -a "$summary"
 
 # Own checks of the final layout and netlist
 export PNR="$pnr" SIGNOFF_OUT="$signoff_out" BIST_OUT="$bist_out" THREADS="$threads"
@@ -69,8 +101,11 @@ step reset_x         make reset-x
 step reset_x_cases   make test-reset-x
 
 echo "own checks: $passed passed, $open open, $failed failed" | tee -a "$summary"
-case "$verdict" in
-  "SIGNOFF PASS"|"SIGNOFF OPEN") ;;
-  *) failed=$((failed + 1)) ;;
-esac
+verdict_ok "$verdict" || failed=$((failed + 1))
+bist_ok "$bist_verdict" || failed=$((failed + 1))
+if [ "$failed" -eq 0 ]; then
+  echo "make signoff: done, the command's verdict and the own checks as above" | tee -a "$summary"
+else
+  echo "make signoff: failed, $failed failed item(s) above" | tee -a "$summary"
+fi
 [ "$failed" -eq 0 ]
