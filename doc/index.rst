@@ -26,4 +26,9 @@ Document                                                Content
 `Zlin-L2VC integration notes <integration.rst>`_        Pad list, supplies, clocks, resets, board
                                                         connections and hand-off views
 `Zlin-L2VC design review <design_review.rst>`_          Review findings, their fixes and covering runs
+`Zlin-L2VC pad list <pad_list.rst>`_                    Pads with signal, cell, side, bond-pad centre and
+                                                        supply (generated)
+`Zlin-L2VC static IR drop report <ir_report.rst>`_      Power-virus workloads, grid, drop per rail, pad
+                                                        currents, clock cells (generated)
+`Zlin-L2VC release 1.0 <release_1.0.rst>`_              Release commit, runs, results and open items
 ======================================================  ====================================================

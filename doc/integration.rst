@@ -139,15 +139,16 @@ Pins                                         Clock        Input delay     Output
 ``spi_miso``                                 ``spi_sck``                  45 / 0 ns
 ===========================================  ===========  ==============  ===============
 
-A bus output is therefore valid at its pad  no later than 12 ns after the
-``bus_clk`` edge at its pad, less 0.75 ns  of uncertainty, and holds for 2 ns
-after it. ``irq`` follows its register wit hin one bus period and is not
-timed at the board. The reset pins are asy nchronous. In scan shift, at
+A bus output is therefore valid at its pad no later than 12 ns after the
+``bus_clk`` edge at its pad, less 0.75 ns of uncertainty, and holds for 2 ns
+after it. ``irq`` follows its register within one bus period and is not
+timed at the board. The reset pins are asynchronous. In scan shift, at
 50 ns, the scan pins are timed against the clock of their chain, and the
 bus and SPI pads take the setup figures of the bus pins.
 
-Run 29 met output setup with 1.504 ns to spare at the slow corner and
-output hold with 0.044 ns at the fast corner. The 40 bidirectional bus pins
+Run 31 (release 1.0, the layout of runs 29 and 30) met output setup with
+1.504 ns to spare at the slow corner and output hold with 0.044 ns at the
+fast corner. The 40 bidirectional bus pins
 are driven in the constraints by the edge of the other agent's 30 mA pad
 into the board's 10 pF (2.442 and 2.508 ns for setup, 1.183 and 1.194 ns
 for hold), and their inputs met setup and hold in that run.
@@ -293,9 +294,10 @@ at the fast corner, into 1 pF.
 9. Open items
 =============
 
-The items below are open for the integration of run 29, whose sign-off
-findings stand in the sign-off pending list. Setup, hold, the core clock's
-skew and insertion, pin slew and utilization are met in that run.
+The items below are open for the integration of release 1.0 (run 31, the
+layout of runs 29 and 30), whose sign-off findings stand in the sign-off
+pending list (release note, section 5). Setup, hold, the core clock's skew
+and insertion, pin slew and utilization are met in that run.
 
 * The 40 bidirectional pads carry 10.39 pF against their tables' 10 pF.
 * The Liberty models lack arcs on the bidirectional bus pins (section 8).

@@ -93,6 +93,11 @@ Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold
      delay cells, d388192      stopped           (fix stage)                (1)
 29   run 27's ECO, commit      fix stage, GDS,   +0.146         0.000       +0.074 fast   0         0      0.809 mm2,
      2c85c93                   sign-off run                                 +0.148 slow                      53.3 % util.
+30   commit 6e5f602, clean     fix stage, GDS,   +0.146         0.000       +0.074 fast   0         0      0.809 mm2,
+     checkout                  sign-off run                                 +0.148 slow                      53.3 % util.
+31   commit 733906a, clean     fix stage, GDS,   +0.146         0.000       +0.074 fast   0         0      0.809 mm2,
+     checkout (release 1.0)    sign-off run,                                +0.148 slow                      53.3 % util.
+                               release run
 ===  ========================  ================  =============  ==========  ============  ========  =====  ==============
 
 Runs 6 to 11 continue from a placement of run 4's netlist through scan
@@ -132,6 +137,13 @@ and 29's by way of run 27's copy), so the stages that the commits in between
 left unchanged were not run again. Run 29 is the sign-off run of the
 closure step.
 
+Runs 30 and 31 are ``make signoff`` from clean checkouts, every stage run
+again from the committed files (record signoff_30.rst). Run 30 gave a final
+DEF and GDS byte for byte those of run 29; its verdict was SIGNOFF OPEN on
+listed rows with 11 of 11 own checks passing, yet the make target exited 1
+on a wrong match of the verdict line, fixed in commit 733906a. Run 31, of
+that commit, is the build of release 1.0, on which the release run was made.
+
 Runs 4 and 5 are the chip at its chosen size. In run 5 the bus clock is
 +4.663 ns on every path that does not start at a bidirectional bus pin, and
 -9.136 ns on the 39 that do (record bus_inputs.rst). The spi_sck slack is
@@ -168,12 +180,13 @@ pad_load.rst              Board load on the pad pins (run 19)
 closure.rst               Closure runs 18 and 19, by class
 closure_23.rst            Closure runs 20 to 23, by class
 closure_24.rst            Closure runs 24 to 29, the core clock's trees
+signoff_30.rst            Clean-checkout sign-off runs 30 and 31, release 1.0
 ========================  ==========================================================
 
 3. Pictures
 ===========
 
-routed.png shows the routed chip of run 29, and congestion.png the routing
+routed.png shows the routed chip of runs 29 to 31 (one GDS), and congestion.png the routing
 congestion of the first global route of run 17's placement (clock nets left
 for their trees), which had no overflow on any layer: Metal2 17.4 %, Metal3
 20.4 %, Metal4 3.9 % and Metal5 10.0 % of their capacity in use. The

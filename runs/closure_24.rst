@@ -210,4 +210,5 @@ signoff`` (``run_drc.py`` in four parts, density left to the sign-off run).
 17's GDS: 8,716 ``metal1_pin_Offgrid`` markers on pin shapes and 1,126
 ``Pad.fR`` markers where a bond pad meets its I/O cell, inside the kit's
 cells. The table ``sg13g2_maximal`` was still running when this record was
-written, and its result is not known. The off-grid pin shapes are open.
+written; it was run again and finished later on the same GDS, with its
+result in signoff_30.rst. The off-grid pin shapes are open.
