@@ -213,9 +213,79 @@ if {$step eq "extract"} {
 
 # Only this corner's views are loaded. With several corners in one session
 # the fast model took the slow corner's clock to output.
+#
+# write_timing_model times only ports whose direction is exactly input or
+# output, so it gives the bidirectional bus pins no arc at all. Each corner
+# is therefore written twice, once with those ports turned to inputs and
+# once to outputs, and the two are merged. The ports are turned before the
+# SDC is read, because turning a port after the timing graph exists crashes
+# the timer.
+proc side_model {corner side} {
+  file join $::check_dir models ${::design}_${corner}_$side.lib
+}
+
+# Objects named by the -from or -to list of an exception, ports by their
+# names and other objects by their kind
+proc exception_objects {command option} {
+  set objects {}
+  set start [string first " $option " $command]
+  if {$start < 0} {
+    return {}
+  }
+  set rest [string range $command [expr {$start + [string length $option] + 2}] end]
+  regexp {^(.*?)(\s-(from|to|through|rise_from|fall_from|rise_to|fall_to)\s.*)?$} $rest -> list
+  foreach {-> kind name} [regexp -all -inline {get_(\w+) \{([^\}]+)\}} $list] {
+    lappend objects [expr {$kind eq "ports" ? $name : "$kind:$name"}]
+  }
+  return $objects
+}
+
+# The model's SDC for one side. The other side's port delays on the turned
+# ports are left out, as the timer refuses them (STA-0440). On the output
+# side the exceptions from turned ports are left out too. With the scan-in
+# bounds from bus_ad[7:0] kept, those ports, once outputs, showed no path
+# at all, not even unconstrained.
+proc side_sdc {path side turned} {
+  set other [dict get {input output output input} $side]
+  set option [dict get {input -to output -from} $side]
+  set in [open [view_path model]]
+  set out [open $path w]
+  set dropped 0
+  set command ""
+  while {[gets $in line] >= 0} {
+    append command $line \n
+    if {[string index $line end] eq "\\"} {
+      continue
+    }
+    set drop 0
+    if {[string match "set_${other}_delay *" $command] &&
+        [regexp {\[get_ports \{([^\}]+)\}\]\s*$} $command -> port]} {
+      set drop [expr {$port in $turned}]
+    } elseif {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path)\s} $command]} {
+      set named [exception_objects [string map [list \\\n " "] $command] $option]
+      set inside [lmap name $named {expr {$name in $turned ? $name : [continue]}}]
+      if {[llength $inside] && [llength $inside] == [llength $named]} {
+        set drop 1
+      } elseif {[llength $inside]} {
+        fault "an exception names turned and other ports in its $option list"
+      }
+    }
+    if {$drop} {
+      incr dropped
+    } else {
+      puts -nonewline $out $command
+    }
+    set command ""
+  }
+  close $in
+  close $out
+  return $dropped
+}
+
 if {$step eq "model"} {
   set corner $::env(VIEW_CORNER)
-  step_begin model_$corner
+  set side   $::env(VIEW_SIDE)
+  step_begin model_${corner}_$side
   foreach lib [corner_libs $corner] {
     need_file $lib
     read_liberty $lib
@@ -223,18 +293,172 @@ if {$step eq "model"} {
   need_file $odb_file
   read_db $odb_file
 
+  set turned {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INOUT" && [$bterm getSigType] ni {POWER GROUND}} {
+      $bterm setIoType [string toupper $side]
+      lappend turned [$bterm getName]
+    }
+  }
+  foreach name $turned {
+    if {[get_property [get_ports $name] direction] ne $side} {
+      fault "port $name is [get_property [get_ports $name] direction] to the timer, not $side"
+    }
+  }
+  set turned [lsort -dictionary $turned]
+  figure bidirectional $turned
+
   need_file [view_path model]
-  lassign [quiet_read {read_sdc [view_path model]}] problems text
+  file mkdir [file join $check_dir models]
+  set sdc [file join $check_dir models model_func_$side.sdc]
+  figure dropped [side_sdc $sdc $side $turned]
+  lassign [quiet_read {read_sdc $sdc}] problems text
   if {$problems} {
-    fault "[view_file model]: $problems warnings or errors: [first_problems $text]"
+    fault "[view_file model] on the $side side: $problems warnings or errors: [first_problems $text]"
   }
   need_file [view_path spef $corner]
   lassign [quiet_read {read_spef [view_path spef $corner]}] problems text
   if {$problems} {
     fault "[view_file spef $corner]: $problems warnings or errors: [first_problems $text]"
   }
-  write_timing_model -library_name ${design}_$corner -cell_name $design [view_path lib $corner]
+  write_timing_model -library_name ${design}_$corner -cell_name $design [side_model $corner $side]
+
+  # Pads whose input reaches no flop or port, so the model has no check there.
+  # The fanout's endpoints also hold the open pad outputs and the bond pads.
+  if {$side eq "input"} {
+    set sinks {}
+    foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+      dict set sinks [get_full_name $pin] 1
+    }
+    set unread {}
+    foreach name $turned {
+      set reached 0
+      foreach pin [get_fanout -from [get_ports $name] -endpoints_only] {
+        incr reached [dict exists $sinks [get_full_name $pin]]
+      }
+      if {!$reached} {
+        lappend unread $name
+      }
+    }
+    figure unread $unread
+  }
   step_end
+}
+
+# ----------------------------------------------------------------------------
+# Merge of the two sides of one corner
+# ----------------------------------------------------------------------------
+
+proc read_lines {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  return $lines
+}
+
+# First and last line of every pin and bus group, keyed kind:name
+proc liberty_groups {lines} {
+  set groups {}
+  set open {}
+  set depth 0
+  set index 0
+  foreach line $lines {
+    if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> kind name]} {
+      lappend open [list $kind:$name $index $depth]
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    while {[llength $open] && $depth <= [lindex $open end 2]} {
+      lassign [lindex $open end] key first
+      dict set groups $key [list $first $index]
+      set open [lrange $open 0 end-1]
+    }
+    incr index
+  }
+  return $groups
+}
+
+# Timing groups inside one pin group
+proc timing_lines {lines groups name} {
+  if {![dict exists $groups pin:$name]} {
+    return {}
+  }
+  lassign [dict get $groups pin:$name] first last
+  set start [lsearch -regexp [lrange $lines $first $last] {^\s*timing\s*\(\s*\)}]
+  if {$start < 0} {
+    return {}
+  }
+  lrange $lines [expr {$first + $start}] [expr {$last - 1}]
+}
+
+# The input side's model takes the output side's arcs of every
+# bidirectional pin, and those pins and their buses become inout again.
+proc merge_model {corner} {
+  set bidirectional [result_figure model_${corner}_input bidirectional]
+  if {$bidirectional eq "--" || $bidirectional ne [result_figure model_${corner}_output bidirectional]} {
+    return [list "model_$corner: the two sides list different bidirectional ports"]
+  }
+  foreach side {input output} {
+    set path [side_model $corner $side]
+    if {![file readable $path] || [file size $path] == 0} {
+      return [list "model_$corner: missing or empty $path"]
+    }
+  }
+  set unread        [result_figure model_${corner}_input unread]
+  set inputs        [read_lines [side_model $corner input]]
+  set outputs       [read_lines [side_model $corner output]]
+  set input_groups  [liberty_groups $inputs]
+  set output_groups [liberty_groups $outputs]
+
+  set faults {}
+  set insert {}
+  set turn {}
+  foreach name $bidirectional {
+    if {![dict exists $input_groups pin:$name]} {
+      lappend faults "model_$corner: the input side's model has no pin $name"
+      continue
+    }
+    if {$name ni $unread && ![llength [timing_lines $inputs $input_groups $name]]} {
+      lappend faults "model_$corner: $name has no arc as an input"
+    }
+    set arcs [timing_lines $outputs $output_groups $name]
+    if {![llength $arcs]} {
+      lappend faults "model_$corner: $name has no arc as an output"
+    }
+    lassign [dict get $input_groups pin:$name] first last
+    dict set insert $last $arcs
+    lappend turn [list $first $last pin]
+    set bus [regsub {\[\d+\]$} $name ""]
+    if {$bus ne $name && [dict exists $input_groups bus:$bus]} {
+      set first [lindex [dict get $input_groups bus:$bus] 0]
+      lappend turn [list $first [lsearch -start $first -regexp $inputs {^\s*pin\s*\(}] bus]
+    }
+  }
+  set turn [lsort -unique $turn]
+
+  set merged {}
+  set turned 0
+  set index 0
+  foreach line $inputs {
+    if {[dict exists $insert $index]} {
+      lappend merged {*}[dict get $insert $index]
+    }
+    foreach range $turn {
+      lassign $range first last kind
+      if {$index > $first && $index < $last && [regsub {^(\s*direction\s*:\s*)(input|inout)\s*;} $line {\1inout;} line]} {
+        incr turned [expr {$kind eq "pin"}]
+        break
+      }
+    }
+    lappend merged $line
+    incr index
+  }
+  if {$turned != [llength $bidirectional]} {
+    lappend faults "model_$corner: $turned of [llength $bidirectional] bidirectional pins made inout"
+  }
+  set file [open [view_path lib $corner] w]
+  puts -nonewline $file [join $merged \n]
+  close $file
+  return $faults
 }
 
 # ============================================================================
@@ -345,21 +569,29 @@ if {$step eq "read_lef"} {
 # Liberty of every corner
 # ----------------------------------------------------------------------------
 
-# Arcs per pin are counted in the text, because OpenSTA gives the arcs of a
-# library cell only as one list.
-proc pins_with_arcs {path} {
+# Arcs per pin are read from the text, because OpenSTA gives the arcs of a
+# library cell only as one list. Each pin gets its direction and the timing
+# types of its arcs.
+proc pin_arcs {path} {
   set file [open $path]
   set pin ""
   set found {}
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
       set pin $name
-    } elseif {$pin ne "" && [regexp {^\s*timing\s*\(\s*\)} $line]} {
-      dict set found $pin 1
+      dict set found $pin types {}
+    } elseif {[regexp {^\s*bus\s*\(} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*"?(\w+)"?\s*;} $line -> direction]} {
+      dict set found $pin direction $direction
+    } elseif {$pin ne "" && [regexp {^\s*timing_type\s*:\s*"?(\w+)"?\s*;} $line -> type]} {
+      set types [dict get $found $pin types]
+      lappend types $type
+      dict set found $pin types $types
     }
   }
   close $file
-  dict keys $found
+  return $found
 }
 
 if {$step eq "read_lib"} {
@@ -385,12 +617,28 @@ if {$step eq "read_lib"} {
     if {$arcs == 0} {
       fault "[view_file lib $corner] has no timing arc"
     }
-    set timed [pins_with_arcs $path]
+    set pin_arcs [pin_arcs $path]
     set untimed {}
     foreach name [dict get $facts signals] {
-      if {$name ni $timed} {
+      if {![dict exists $pin_arcs $name] || ![llength [dict get $pin_arcs $name types]]} {
         lappend untimed $name
       }
+    }
+
+    # The chip drives every bidirectional pin, but it samples not all of them
+    # (bus_shd_n), so a check as an input is not required here.
+    set half_timed {}
+    dict for {name pin} $pin_arcs {
+      if {![dict exists $pin direction] || [dict get $pin direction] ne "inout"} {
+        continue
+      }
+      set types [dict get $pin types]
+      if {![llength [lsearch -all -regexp $types {^(rising_edge|falling_edge|combinational)}]]} {
+        lappend half_timed $name
+      }
+    }
+    if {[llength $half_timed]} {
+      fault "[view_file lib $corner]: [llength $half_timed] bidirectional pins lack an output arc: [lrange [lsort -dictionary $half_timed] 0 4]"
     }
     figure $corner [list arcs $arcs pins $pins untimed $untimed]
   }
@@ -836,7 +1084,10 @@ if {[file readable $func_sdc]} {
     lappend faults "model: $dropped board drivers on clock ports in [view_file sdc func], not [llength $clocks]"
   }
   foreach corner $corners {
-    lappend faults {*}[run_step model_$corner [list VIEW_STEP model VIEW_CORNER $corner]]
+    foreach side {input output} {
+      lappend faults {*}[run_step model_${corner}_$side [list VIEW_STEP model VIEW_CORNER $corner VIEW_SIDE $side]]
+    }
+    lappend faults {*}[merge_model $corner]
   }
 } else {
   lappend faults "model: no [view_file sdc func] to write the models from"
