@@ -18,7 +18,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 .PHONY: ci model bench early all synth floorplan 2_1_floorplan pads macros scan pdn place congestion picture \
         stitch cts groute route eco fix finish check-floorplan test-check-floorplan check-layout test-check-layout \
-        clock-tree test-clock-tree scan-shift test-scan-shift signoff gds picture-final reset-x reset-x-synth test-reset-x ir ir-maps ir-report clock-cell-drop test-clock-cell-drop ci-flow clean-pnr \
+        clock-tree test-clock-tree bus-transition test-bus-transition worst-paths scan-shift test-scan-shift signoff gds picture-final reset-x reset-x-synth test-reset-x ir ir-maps ir-report clock-cell-drop test-clock-cell-drop ci-flow clean-pnr \
         views test-views pad-list
 
 all: place check-floorplan
@@ -216,12 +216,32 @@ clock-tree:
 test-clock-tree:
 	ODB=$(PNR)/6_final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics bash scripts/test_clock_tree.sh
 
+# Edge at the 40 bidirectional bus pins as the timer applies it, at every
+# corner and mode, on the sign-off run's parasitics
+BUS_SDC_DIR ?= constraints
+BUS_EDGES   ?= each
+
+bus-transition:
+	ODB=$(PNR)/6_final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics REPORT=$(SIGNOFF_OUT)/bus_transition.rpt \
+	  BUS_SDC_DIR=$(BUS_SDC_DIR) BUS_EDGES=$(BUS_EDGES) $(OPENROAD) scripts/bus_transition.tcl
+
+test-bus-transition:
+	ODB=$(PNR)/6_final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics CASES_DIR=$(SIGNOFF_OUT)/bus_transition_cases \
+	  bash scripts/test_bus_transition.sh
+
+# Worst path of each group, mode and corner of a sign-off run
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT) --out $(SIGNOFF_OUT)/worst_paths.rst
+
 # Scan shift through every chain of the final netlist, and the bad cases
+# The ECO keeps the 1.0 chains, so its layout reads them from the 1.0 build.
+CHAINS ?= $(PNR)/reports/5_1_stitch_chains.rpt
+
 scan-shift:
-	bash scripts/scan_shift.sh $(PNR)/zlin_l2vc.v $(PNR)/reports/5_1_stitch_chains.rpt
+	bash scripts/scan_shift.sh $(PNR)/zlin_l2vc.v $(CHAINS)
 
 test-scan-shift:
-	bash scripts/scan_shift/cases.sh $(PNR)/zlin_l2vc.v $(PNR)/reports/5_1_stitch_chains.rpt
+	bash scripts/scan_shift/cases.sh $(PNR)/zlin_l2vc.v $(CHAINS)
 
 # No control output unknown after reset, four-state, in Icarus
 reset-x:
@@ -239,6 +259,7 @@ test-reset-x:
 SIGNOFF_OUT ?= build/signoff/zlin_l2vc
 BIST_OUT    ?= build/signoff/zlin_l2vc-bist
 IR_FOLDERS  := workload:$(SIGNOFF_OUT) bist:$(BIST_OUT)
+IR_PREFIX   ?=
 
 ir:
 	signoff run signoff/zlin_l2vc.toml --only power,ir -D pnr=$(PNR) --out $(SIGNOFF_OUT) -j $(THREADS)
@@ -246,7 +267,7 @@ ir:
 
 ir-maps:
 	for pair in $(IR_FOLDERS); do \
-	  python3 scripts/ir_map.py $${pair#*:}/ir --name $${pair%%:*} --odb $(PNR)/6_final.odb --out runs || exit 1; \
+	  python3 scripts/ir_map.py $${pair#*:}/ir --name $(IR_PREFIX)$${pair%%:*} --odb $(PNR)/6_final.odb --out runs || exit 1; \
 	done
 
 # The report names the sign-off run that made the folders: make ir-report IR_RUN=17
@@ -296,3 +317,9 @@ RUN ?=
 
 pad-list:
 	RUN=$(RUN) $(OPENROAD) scripts/pad_list.tcl
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+
+include eco/count/eco.mk

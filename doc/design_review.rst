@@ -18,8 +18,11 @@ the clock and reset distribution of the closure step, gave five findings
 added in the closure step (the single register first tried and the two
 registers kept), gave seven findings (DR-25 to DR-31). A fifth, of the
 core clock's region trees, the inner nets on Metal4 and Metal5 and the
-balancing by subtree, gave ten findings (DR-32 to DR-41). Every fix is now
-part of the specification, the constraints or the flow.
+balancing by subtree, gave ten findings (DR-32 to DR-41). A sixth, of the
+release 1.1 change to ``COUNT`` and ``REVISION`` before its patch was
+written, worked fifteen cases (DR-42 to DR-56), of which ten were faults
+and five held. Every fix is now part of the specification, the constraints,
+the flow or the release 1.1 patches.
 
 
 1. Findings
@@ -211,6 +214,97 @@ DR-41  The fix stage's macro pin buffers are asked     Low       None; legalizat
        for at the pin, inside the macro's outline,               the keep-out, and the setup repair    macro inputs
        and cost up to 0.2 ns where tag macro 3's                 that follows sees them
        inputs had 0.05 ns of setup at the tree step
+DR-42  A write frame to ``COUNT`` with ``rst_spi_n``   Medium    Section 4.1 says that a frame         Specification section 4.1 only. The
+       falling after edge 40 and before the master               refused or cut before edge 40 clears  bench tests rule 6 on ``SCRATCH``
+       samples the status bit. The write is carried              nothing, and that a write frame       (run spi), not on ``COUNT``
+       out (interface 2.10 rule 6) and both counters             whose edge 40 has passed clears both
+       clear, but the status bit reads 0, and section            counters whatever its status bit
+       4.1 says that a frame with status bit 0 clears
+       nothing
+DR-43  A core reset inside a write frame to            Low       Row reworded: the frame is refused,   Bench run spi (a write frame slowed
+       ``COUNT``, with the counters at 5 and 3. The              both counters are 0 from the reset,   to 2 MHz across a core reset, then
+       frame is refused and both counters read 0 from            and the repeated frame clears what    the repeated write)
+       the reset, while the table's last row says                was counted since
+       that nothing is cleared
+DR-44  An install in the core cycle of the clear.      Medium    The row stays as the register rule.   Own proof of the counter rules on
+       Neither cycle shows at the pins, so the stated            Section 4.1 adds the pin-level        ``zl_csr`` for every state (``make
+       outcome (the counter reads 1) and the other               window: the clear lands between       eco-count-proof``), carried to both
+       one differ only in where a pin-level sweep of             edges 40 and 41, and an event within  netlists by sign-off equivalence.
+       edge 40 finds its step, which no bound in the             the install bound of it may or may    Bench run spi sweeps edge 40 across
+       specification places                                      not be counted                        one event
+DR-45  Each counter at 0xFFFE and 0xFFFF with an       Medium    A formal property of ``zl_csr`` for   Own proof (DR-44). Saturation run
+       event, and with an event and a clear. Only                the hold and clear rules, proven by   count_saturate on RTL, outside the
+       castouts raise the install count, so 65,536               induction, with equivalence carrying  sign-off bench
+       castouts at one per nine bus cycles take 14.7             it to both netlists. The bench model
+       ms, about 50 s of RTL simulation at the                   caps its counts at 0xFFFF instead of
+       bench's 295 us/s, against 5.4 ms and 18 s for             taking them modulo 65,536
+       all twelve 1.0 runs and a 40 s budget
+DR-46  The 1.0 bench on the 1.1 RTL. Run spi expects   Medium    Bench patch in the ECO: 0x00000101    Bench runs spi and workload on RTL
+       address 7 to read 0 (as an unlisted address               expected at address 7, which leaves   and both netlists of release 1.1
+       and in the back-to-back reads) and gets                   the unlisted list, a clear after
+       0x00000101. Its only ``COUNT`` write comes at             traffic with both counters above 0,
+       power-on with both counters at 0, so a netlist            and the model's counts restarted at
+       whose counters ignore the write still passes              each accepted clear
+DR-47  The ECO copies only the counters' cones.        Low       The changed list comes from a         Cone comparison of the ECO (34
+       ``REVISION`` has no register, so its change               register-by-register comparison of    inputs changed in function of 2,003
+       lies in the D cones of ``rd_data[0]`` and                 the 1.0 synthesis netlist with the    restructured), sign-off equivalence
+       ``rd_data[8]``, and without them address 7                resynthesized one and must be
+       reads 0 on the final netlist                              exactly ``install_count[15:0]``,
+                                                                 ``offer_count[15:0]``,
+                                                                 ``rd_data[0]`` and ``rd_data[8]``
+                                                                 (34 flops)
+DR-48  A ``READ`` hit with a free intervention buffer  Low       Section 4.1 says that a read          Bench run random, whose model
+       whose result misses edge A+9. The core counts             answered with ``rty`` because its     already takes such a read as a
+       the offer at its lookup and the pins show only            result was late may be counted        possible offer
+       ``rty``. Section 4.1 does not say whether it
+       counts, and rule 2.10.2 says that such a read
+       never takes a buffer
+DR-49  A read of ``COUNT`` while counting.             Low       Section 4.1 says that a read returns  Bench runs random (range between
+       ``rd_data`` takes both counters in the core               both counters as they were in one     events sure before the frame and
+       cycle that ``req_valid`` marks, 17 to 42 ns               core cycle between edges 8 and 9      possible by its end) and spi (exact
+       after edge 8, so an event in that cycle is                                                      value with the bus idle)
+       left out and both halves come from one cycle.
+       The specification names no cycle
+DR-50  An install that meets ``rst_bus_n``. The        Low       Section 4.1 counts a line at its      Bench run reset_random (resets of
+       counters keep their values, but the flush                 install without naming the tag        each domain in traffic, then a count
+       masks ``line_installed`` while the fill's tag             write, and gains a row: an install    within the model's range)
+       write still reaches the write buffer, and a               pending when ``rst_bus_n`` falls may
+       line is counted at its S3 lookup, before the              or may not be counted, and both
+       buffer drains. Section 4.1 ties the count to              counters keep their values
+       the tag write and has no row for a bus reset
+DR-51  Wording. The first row's "as for ``EVENT``"     Low       The ``EVENT`` row states that a new   Specification section 4 as changed
+       points to a rule that the ``EVENT`` row does              event wins over its clear, ``COUNT``
+       not state. ``COUNT`` is listed R/W although               is listed as read, write clears, and
+       written data is ignored. "``REVISION`` is 0               the ``REVISION`` sentence names the
+       only in release 1.0" holds only for a read                status bit
+       with status bit 1
+DR-52  Counter arithmetic at 0xFFFE and 0xFFFF: with   holds     None. 0xFFFE and an event give        Own proof (DR-44)
+       an event, with an event and a clear, with a               0xFFFF, 0xFFFF stays, an event with
+       clear alone, on each counter and on both at               the clear gives 1 and the other
+       once                                                      counter 0, as the table says
+DR-53  A clear in a refused frame: the first frame     holds     None. ``issue_write`` needs           Bench run spi (frames cut after 9
+       after a core or SPI reset, the frame after one            ``accept`` at edge 40, so no request  and 39 edges, a write refused after
+       in which a reset ended, a core reset before               is sent, and a core reset after edge  ``rst_spi_n``)
+       edge 40, a frame cut before edge 40, a read               40 clears ``req_tgl`` and the
+       frame of ``COUNT``                                        counters together
+DR-54  The SPI request crossing into the core. The     holds     None. No flop and no crossing are     Sign-off crossings, setup on the
+       clear is decoded from ``req_valid`` as the                added. The qualified crossing of      SPI-to-core bound
+       ``SCRATCH`` write is, and ``req_addr`` and                ``req_write`` and ``req_addr`` names
+       ``req_write`` change with ``req_tgl`` at edge             no destinations and its reason stays
+       40 and are used two core edges after the first            true, the 8.333 ns SPI-to-core bound
+       synchronizer stage takes the toggle                       covers the new paths, and
+                                                                 ``req_wdata`` gains no fan-out
+DR-55  Scan, clock gating and equivalence of the 32    holds     None. Synthesis infers no clock gate  Scan shift simulation of every
+       counter flops, whose enable grows from                    and the kit has no enable flop, so    chain, sign-off equivalence with
+       ``line_installed`` to the hold and clear terms            the enable stays a mux on D in both   ``scan_en`` and ``test_mode`` held
+                                                                 netlists. The scan cells, chain       low
+                                                                 order and clock tree are untouched.
+                                                                 The counters must not be put behind
+                                                                 a ``zl_clock_gate``
+DR-56  ``REVISION`` reads. Release 1.0 returns 0 with  holds     None                                  Bench run spi on each release's RTL
+       status bit 1 from the read mux's default,                                                       and netlists
+       release 1.1 returns 0x00000101, and both
+       ignore writes to address 7
 =====  ==============================================  ========  ====================================  ====================================
 
 

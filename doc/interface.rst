@@ -363,14 +363,61 @@ Address  Name             Access  Content
                                   4+2w for the low and 5+2w for the high half of way w. 0
                                   until a BIST has finished
 0x04     ``EVENT``        R/W1C   [0] address parity error, [1] data parity error, [2] tag
-                                  parity error, [3] BIST finished
-0x05     ``COUNT``        R       [15:0] lines installed, [31:16] interventions offered. Both
-                                  wrap
+                                  parity error, [3] BIST finished. An event in the cycle of
+                                  its clear leaves the bit set
+0x05     ``COUNT``        R, WC   [15:0] lines installed, [31:16] interventions offered.
+                                  Each holds at 0xFFFF. A write clears both, whatever its
+                                  data (section 4.1)
 0x06     ``SCRATCH``      R/W     Any value
+0x07     ``REVISION``     R       [15:8] major revision, [7:0] minor revision. 0x00000101
+                                  in release 1.1
 =======  ===============  ======  ==========================================================
+
+Release 1.0 differs in two registers. Its ``COUNT`` wraps from 0xFFFF to 0 and
+ignores writes, and address 0x07 is unlisted there and reads 0. Software tells
+the releases apart by a read of ``REVISION`` whose status bit is 1, which
+gives 0 only in release 1.0. The data of a refused read is meaningless
+(section 3.2).
 
 ``irq`` is high while any bit of ``EVENT`` and its enable in ``CTRL[7:4]`` are
 both 1.
+
+4.1 Counters
+------------
+
+A line is counted when the tag pipeline looks up its install, and an
+intervention when the lookup of a ``READ`` hit offers it (section 2.4). A read
+that is answered with ``rty`` because its result was late may be counted.
+Each 16-bit counter stops at 0xFFFF and stays there until it is cleared. A
+read of ``COUNT`` returns both counters as they were in one core cycle between
+edges 8 and 9 of the read frame.
+
+A write frame to ``COUNT`` that is accepted at edge 40 clears both counters in
+the one core cycle in which the write takes effect, between edges 40 and 41.
+The written data is ignored. A refused frame (status bit 0) and a frame cut
+before edge 40 clear nothing. Note that an ``rst_spi_n`` pulse after edge 40
+hides the status bit of a write that has already taken effect (section 2.10,
+rule 6). The table below gives the outcome where an event meets a clear or a
+reset.
+
+==========================================  =============================================
+Case                                        Outcome
+==========================================  =============================================
+Event in the core cycle of the clear        The counter reads 1 afterwards, because the
+                                            event is counted after the clear
+Event while the counter is at 0xFFFF        The counter stays at 0xFFFF
+Event in the cycle of the clear, counter    The counter reads 1
+at 0xFFFF
+Event within a few core cycles of the       Counted before or after the clear. The core
+clear, seen at the pins                     cycles of both are not visible at the pins
+Event while ``rst_core_n`` is low           Not counted. Both counters read 0 after the
+                                            reset
+Write frame to ``COUNT`` across a core      Refused (section 3.2). Both counters are 0
+reset                                       from the reset, and the repeated frame clears
+                                            what was counted since
+Install pending when ``rst_bus_n`` falls    May or may not be counted. Both counters keep
+                                            their values
+==========================================  =============================================
 
 5. Resets
 =========
@@ -475,3 +522,10 @@ Fast, 1.32 V, 3.6 V, -40 C    1.183        1.194
 A constraint set holds one edge for each of setup and hold, so the slow
 corner's edges are used for setup and the fast corner's for hold at every
 corner. At the typical corner they bound the pad's own edge.
+
+Release 1.0's constraints give each pin these four edges. Release 1.1's
+constraints bound both edges of each limit by one value, 2.508 ns for setup
+and 1.183 ns for hold, because a constraint writer that reads them back
+drops an input transition whose four values all differ. The bound is at most
+0.066 ns slower for setup and 0.011 ns faster for hold than the edge it
+replaces.

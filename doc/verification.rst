@@ -445,3 +445,61 @@ figures. ``OUT`` names another build folder, ``ONLY=name`` picks runs,
 ``SKIP_BUILD=1`` reuses the last build, ``RTL_FILES`` replaces the RTL and
 ``EXTRA_FLAGS`` adds Verilator options. The eleven runs take about 20 to
 30 s together on the RTL, most of it in ``reset_sweep``, ``spi`` and ``bist``.
+
+9. Release 1.1
+==============
+
+Release 1.1 changes ``COUNT`` and adds ``REVISION`` (interface specification
+section 4). The bench for it is the 1.0 bench with the patch of
+``eco/count/tb.patch``, which ``make eco-count-copy`` applies to a copy of
+``tb/`` and ``model/`` beside the patched RTL. The changed checks are listed
+in the table below.
+
+=========================  ==========================================================
+Check                      Release 1.1
+=========================  ==========================================================
+``COUNT`` range            The model's lower and upper counts stop at 0xFFFF instead
+                           of wrapping, in every run that reads ``COUNT``
+``COUNT`` write            An accepted write restarts the model's counts. Writes are
+                           made with no install or offer in flight
+Unlisted addresses         0x07 reads 0x00000101 (run spi, also in the back-to-back
+                           reads); 0x08, 0x09, 0x1F, 0x40 and 0x7F read 0
+=========================  ==========================================================
+
+The spi run also checks ``REVISION`` after a write and after ``rst_core_n``,
+counts from castouts and from reads retried by another agent, write frames
+cut after 9 and 39 edges and a write refused after ``rst_spi_n`` (none of
+which clears), a clear with any data, and a write frame slowed to 2 MHz with
+``rst_core_n`` pulsed inside it, which must be refused and leave the counts
+made after the reset. For events near a clear, the bench locks the core clock
+to the bus clock (every third core period 8.334 ns) and places one read hit
+or castout a set time before edge 40 of the clearing write. The half with the
+event must read 0 or 1 and the other half 0, because section 4.1 leaves the
+order open within a few core cycles. The time is bisected to 2 ns on each
+side of the step.
+
+Reaching 0xFFFF needs 65,536 events of each kind. The run
+``+test=count_saturate`` streams castouts at the full rate, each followed by
+two reads of held lines that another agent retries, so that an offer costs
+one bus cycle. It reads ``COUNT`` every 2,000 bus cycles, checks that both
+halves hold at 0xFFFF while events go on, and clears them with a read hit
+placed in the clear's core cycle. It simulates about 17 ms and takes about a
+minute on the RTL, so it is not one of the twelve runs of ``design.json``
+(sign-off's bench check runs no other) and runs as ``make
+eco-count-saturate``. The synthesized and final netlists are not driven to
+0xFFFF. Their next-state functions are proved equal to those of the patched
+RTL's synthesis by sign-off's equivalence check, register by register and
+for every state, so the hold and clear logic that the saturation run and the
+proof below exercise on the RTL is the logic of both netlists.
+
+``make eco-count-proof`` proves the counter rules on ``zl_csr`` alone with
+SymbiYosys (``abc pdr``, every reachable and unreachable state): each
+counter's next value from its value, its event and the clear, including
+0xFFFE, 0xFFFF and an event in the clear's cycle, the ``REVISION`` read and
+the ``COUNT`` read. Two cover points show that 0xFFFF is held and that a
+clear from 0xFFFF with an event gives 1. The same proof must fail on the 1.0
+register file, and the script fails if it does not.
+
+The bench cannot tell whether an event in the clear's own core cycle is
+counted, because section 4.1 allows either order at the pins. A register file
+that dropped that event would pass the bench and fail the proof.

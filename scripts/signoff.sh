@@ -77,6 +77,12 @@ done
 # Layout from a clean build, then the command on the final GDS. The BIST run
 # is the second power-virus workload, judged for power and drop alone.
 make gds picture-final PNR="$pnr" THREADS="$threads" || { echo "FAIL layout"; exit 1; }
+
+# The release 1.1 ECO needs only the 1.0 layout, so it is built while the
+# command judges 1.0.
+make eco-count PNR="$pnr" THREADS="$threads" > "$logs/eco_count.log" 2>&1 &
+eco_job=$!
+
 signoff run signoff/zlin_l2vc.toml -D pnr="$pnr" -j "$threads" --out "$signoff_out" \
   2>&1 | tee "$logs/signoff.log"
 verdict=$(tail -n 1 "$logs/signoff.log")
@@ -95,14 +101,57 @@ step clock_tree_cases make test-clock-tree
 step clock_cell_drop make clock-cell-drop
 step clock_cell_drop_cases make test-clock-cell-drop
 step ir_maps         make ir-maps
+step bus_transition  make bus-transition
+step bus_transition_cases make test-bus-transition
 step scan_shift      make scan-shift
 step scan_shift_cases make test-scan-shift
 step reset_x         make reset-x
 step reset_x_cases   make test-reset-x
 
-echo "own checks: $passed passed, $open open, $failed failed" | tee -a "$summary"
+make worst-paths PNR="$pnr" SIGNOFF_OUT="$signoff_out" > "$logs/worst_paths.log" 2>&1 \
+  || { echo "FAIL worst paths of 1.0 (log $logs/worst_paths.log)" | tee -a "$summary"; failed=$((failed + 1)); }
 verdict_ok "$verdict" || failed=$((failed + 1))
 bist_ok "$bist_verdict" || failed=$((failed + 1))
+
+# ----------------------------------------------------------------------------
+# Release 1.1: the counter ECO on the 1.0 database
+# ----------------------------------------------------------------------------
+
+eco_pnr=build/eco_count/pnr
+eco_out=build/signoff/zlin_l2vc-count-workload
+eco_bist=build/signoff/zlin_l2vc-count-bist
+if wait "$eco_job"; then
+  echo "PASS eco_count layout" | tee -a "$summary"
+  signoff run signoff/zlin_l2vc-count.toml -j "$threads" --out "$eco_out" 2>&1 | tee "$logs/signoff_count.log"
+  eco_verdict=$(tail -n 1 "$logs/signoff_count.log")
+  echo "signoff count: $eco_verdict" | tee -a "$summary"
+  signoff run signoff/zlin_l2vc-count.toml -D workload=bist --only power,ir -j "$threads" --out "$eco_bist" \
+    2>&1 | tee "$logs/signoff_count_bist.log"
+  eco_bist_verdict=$(tail -n 1 "$logs/signoff_count_bist.log")
+  echo "signoff count bist: $eco_bist_verdict" | tee -a "$summary"
+  verdict_ok "$eco_verdict" || failed=$((failed + 1))
+  bist_ok "$eco_bist_verdict" || failed=$((failed + 1))
+
+  # Own checks of the ECO's layout, with the 1.0 chains
+  export PNR="$eco_pnr" SIGNOFF_OUT="$eco_out" BIST_OUT="$eco_bist" CHAINS="$pnr/reports/5_1_stitch_chains.rpt"
+  step eco_utilization      make check-layout
+  step eco_clock_tree       make clock-tree
+  step eco_clock_cell_drop  make clock-cell-drop
+  step eco_ir_maps          make ir-maps IR_PREFIX=count_
+  step eco_bus_transition   make bus-transition BUS_SDC_DIR=eco/count/constraints BUS_EDGES=bounded
+  step eco_scan_shift       make scan-shift
+  step eco_reset_x          make reset-x
+  step eco_count_proof      make eco-count-proof
+  step eco_count_saturate   make eco-count-saturate
+  make worst-paths > "$logs/eco_worst_paths.log" 2>&1 \
+    || { echo "FAIL worst paths of the ECO (log $logs/eco_worst_paths.log)" | tee -a "$summary"; failed=$((failed + 1)); }
+else
+  tail -n 20 "$logs/eco_count.log"
+  echo "FAIL eco_count layout (log $logs/eco_count.log)" | tee -a "$summary"
+  failed=$((failed + 1))
+fi
+
+echo "own checks: $passed passed, $open open, $failed failed" | tee -a "$summary"
 if [ "$failed" -eq 0 ]; then
   echo "make signoff: done, the command's verdict and the own checks as above" | tee -a "$summary"
 else
