@@ -116,7 +116,21 @@ numbers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
            "TopMetal1": 126, "TopMetal2": 134}
 
 # Each segment, RECT and pin port becomes one shape on the layer's drawing
-# datatype, and each via one instance of its VIA_ cell.
+# datatype, and each via one instance of its VIA_ cell. A path that goes on
+# past a via continues on the via's other layer, as the router writes the
+# nets that it took over from a routed database.
+def via_layers(name):
+    found = re.match(r"(?:Via|via)(\d)_(\d_)?", name)
+    if found:
+        bottom = int(found.group(1))
+        return metals[bottom - 1], metals[bottom]
+    found = re.match(r"TopVia(\d)_", name)
+    if found:
+        bottom = int(found.group(1)) + 4
+        return metals[bottom - 1], metals[bottom]
+    return None
+
+
 def_shapes = collections.Counter()
 def_vias = collections.Counter()
 for name in ("SPECIALNETS", "NETS"):
@@ -163,6 +177,11 @@ for name in ("SPECIALNETS", "NETS"):
             via = token
             def_vias[via] += 1
             index += 1
+            layers = via_layers(via)
+            if layers is not None and wire_layer in layers:
+                wire_layer = layers[1] if wire_layer == layers[0] else layers[0]
+            elif index < len(tokens) and tokens[index] not in (";", "-", "NEW", "+"):
+                fail("DEF path goes on past via %s from %s" % (via, wire_layer))
 
 for match in re.finditer(r"\+ LAYER (\S+)", def_section("PINS")):
     def_shapes[match.group(1)] += 1

@@ -58,7 +58,8 @@ reason = "the removed cells are the dead gates of the changed cones, swept by th
 # Own targets of the ECO (runs/eco_count.rst): cells added and removed within
 # twice the changed cones of the two syntheses (244 gates in the patched
 # netlist, 161 in the 1.0 netlist), no 1.0 cell moved or resized, and
-# rerouted nets within twice the 553 nets whose pins the ECO changes.
+# rerouted nets within twice the 553 nets whose pins the ECO changes before
+# its first route.
 [[goal]]
 figure = "cells_added"
 max    = 488

@@ -15,7 +15,9 @@ if {[llength $names] == 0} {
   stage_fail "no new cells listed in $report_dir/eco_count_new_cells.txt"
 }
 
-# Region around the new cells, with a margin of 40 um
+# Region around the copied gates and the buffers at the changed inputs, with
+# a margin of 40 um. The buffers at the cones' sources sit beside their 1.0
+# drivers across the core and are marked but left out of the region.
 set x_min inf
 set y_min inf
 set x_max -inf
@@ -27,6 +29,9 @@ foreach name $names {
     stage_fail "new cell $name is not in the ECO database"
   }
   lappend new_cells $inst
+  if {[string match eco_count_source_* $name]} {
+    continue
+  }
   set box [$inst getBBox]
   set x_min [expr {min($x_min, [$box xMin])}]
   set y_min [expr {min($y_min, [$box yMin])}]
@@ -50,7 +55,8 @@ proc take_picture {} {
   foreach inst $::new_cells {
     gui::highlight_inst [$inst getName] 0
   }
-  save_image -area $::region -resolution 0.05 $::report_dir/eco_count_region.png
+  set width [expr {[lindex $::region 2] - [lindex $::region 0]}]
+  save_image -area $::region -resolution [expr {$width / 1600.0}] $::report_dir/eco_count_region.png
 }
 
 gui::show take_picture false
