@@ -306,8 +306,10 @@ clean-pnr:
 VIEWS      ?= build/views
 VIEW_CASES ?= build/viewsdev/cases
 
+VIEW_SDC_DIR ?= constraints
+
 views:
-	VIEWS=$(VIEWS) SIGNOFF_OUT=$(SIGNOFF_OUT) $(OPENROAD) scripts/views.tcl
+	VIEWS=$(VIEWS) SIGNOFF_OUT=$(SIGNOFF_OUT) VIEW_SDC_DIR=$(VIEW_SDC_DIR) $(OPENROAD) scripts/views.tcl
 
 test-views:
 	VIEWS=$(VIEWS) VIEW_CASES=$(VIEW_CASES) VIEW_STEP=cases $(OPENROAD) scripts/views.tcl

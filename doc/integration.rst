@@ -282,24 +282,33 @@ SDC          Constraints as the timer read them, clocks propagated   ``func``, `
 The Liberty models are written from the ``func`` constraints without the
 board driver on the three clock ports. That driver would have added 0.24 to
 0.30 ns of board edge to every clock arc of the slow model, which the
-user's own clock slew then counts again. As OpenROAD writes them, the
-models have no arcs on the 40 bidirectional bus pins, whose constraints are
-the same as on the other bus pins, and none on ``test_mode`` and
-``scan_en``, which ``func`` holds at 0. Board timing of the bidirectional pins is therefore given by
-section 5 and the sign-off run, not by the models. In run 17's models the
-clock to output of ``bus_req_n`` is 6.37 ns at the slow corner and 2.66 ns
-at the fast corner, into 1 pF.
+user's own clock slew then counts again. OpenROAD's model writer times
+only ports that are exactly inputs or outputs, so each corner is written
+twice, once with the 40 bidirectional bus pins taken as inputs and once as
+outputs, and the two models are merged (``runs/liberty_bidirectional.rst``).
+Every bus pin then has its setup and hold checks and its clock to output,
+except ``bus_shd_n``, whose input the chip never samples. ``test_mode`` and
+``scan_en``, which ``func`` holds at 0, have no arcs. The models also hold
+setup arcs from ``bus_ad[3:0]`` to ``core_clk`` and from ``bus_ad[7]`` to
+``spi_sck``: these are the scan-in paths to the first flop of a chain,
+never selected while ``scan_en`` is 0, and can be taken as false. No path
+runs between two bidirectional pins, so none is lost by the two sessions.
+
+The views of release 1.1 are written from its own constraints
+(``VIEW_SDC_DIR=eco/count/constraints``), in which each bus pin edge is one
+value per limit, so that its SDC view carries the pin edges.
 
 
 9. Open items
 =============
 
-The items below are open for the integration of release 1.0 (run 31, the
-layout of runs 29 and 30), whose sign-off findings stand in the sign-off
-pending list (release note, section 5). Setup, hold, the core clock's skew
-and insertion, pin slew and utilization are met in that run.
+The items below are open for the integration of release 1.1 (run 33, the
+ECO on the layout of release 1.0), whose sign-off findings stand in the
+sign-off pending list (release note 1.1, section 5). Setup, hold, the core
+clock's skew and insertion, pin slew and utilization are met in that run.
 
 * The 40 bidirectional pads carry 10.39 pF against their tables' 10 pF.
-* The Liberty models lack arcs on the bidirectional bus pins (section 8).
 * The pull-up value on the snoop responses must be confirmed against the
   other agents (section 6.1).
+* Software tells the releases apart by ``REVISION`` (interface
+  specification section 4), which reads 0 on release 1.0.

@@ -98,6 +98,12 @@ Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold
 31   commit 733906a, clean     fix stage, GDS,   +0.146         0.000       +0.074 fast   0         0      0.809 mm2,
      checkout (release 1.0)    sign-off run,                                +0.148 slow                      53.3 % util.
                                release run
+32   commit 6cb580b, clean     fix stage, GDS    +0.146         0.000       +0.074 fast   0         0      0.809 mm2,
+     checkout                                                               +0.148 slow                      53.3 % util.
+33   commit COMMIT33 on run    1.0 sign-off;     R33SETUP       0.000       R33HOLD       0         0      R33AREA
+     32's build (release 1.1)  1.1 ECO, GDS,
+                               sign-off run,
+                               release run
 ===  ========================  ================  =============  ==========  ============  ========  =====  ==============
 
 Runs 6 to 11 continue from a placement of run 4's netlist through scan
@@ -144,6 +150,16 @@ listed rows with 11 of 11 own checks passing, yet the make target exited 1
 on a wrong match of the verdict line, fixed in commit 733906a. Run 31, of
 that commit, is the build of release 1.0, on which the release run was made.
 
+Run 32 is ``make gds picture-final THREADS=8`` from a clean checkout of
+commit 6cb580b, whose final DEF and GDS are byte for byte those of run 31.
+Run 33 is ``make signoff THREADS=8`` of the release 1.1 commit on run 32's
+build folder: every 1.0 stage was up to date by its content stamp except
+the GDS step, whose script changed and wrote the same GDS again, then the
+1.0 sign-off, the release 1.1 ECO on the 1.0 database and its sign-off.
+Trials E1 to E4 of the ECO ran on run 31's database in the project's own
+build folder, and E4 gave run 33's ECO database, DEF and GDS byte for byte
+(record eco_count.rst).
+
 Runs 4 and 5 are the chip at its chosen size. In run 5 the bus clock is
 +4.663 ns on every path that does not start at a bidirectional bus pin, and
 -9.136 ns on the 39 that do (record bus_inputs.rst). The spi_sck slack is
@@ -181,12 +197,16 @@ closure.rst               Closure runs 18 and 19, by class
 closure_23.rst            Closure runs 20 to 23, by class
 closure_24.rst            Closure runs 24 to 29, the core clock's trees
 signoff_30.rst            Clean-checkout sign-off runs 30 and 31, release 1.0
+sdc_driver_probe.rst      Bus pin edges lost in the written-back constraints (run 31)
+liberty_bidirectional.rst Timing model arcs on the bidirectional pins (run 31)
+eco_count.rst             Release 1.1, the counter ECO (trials E1 to E4, run 33)
 ========================  ==========================================================
 
 3. Pictures
 ===========
 
-routed.png shows the routed chip of runs 29 to 31 (one GDS), and congestion.png the routing
+routed.png shows the routed chip of runs 29 to 32 (one GDS), eco_count_region.png
+the cells that release 1.1 adds (run 33), and congestion.png the routing
 congestion of the first global route of run 17's placement (clock nets left
 for their trees), which had no overflow on any layer: Metal2 17.4 %, Metal3
 20.4 %, Metal4 3.9 % and Metal5 10.0 % of their capacity in use. The

@@ -92,6 +92,24 @@ signoff run signoff/zlin_l2vc.toml -D pnr="$pnr" -D workload=bist --only power,i
 bist_verdict=$(tail -n 1 "$logs/signoff_bist.log")
 echo "signoff bist: $bist_verdict" | tee -a "$summary"
 
+# The command judges the 1.1 ECO while the own checks of 1.0 run.
+eco_pnr=build/eco_count/pnr
+eco_out=build/signoff/zlin_l2vc-count-workload
+eco_bist=build/signoff/zlin_l2vc-count-bist
+eco_layout=0
+if wait "$eco_job"; then
+  eco_layout=1
+  echo "PASS eco_count layout" | tee -a "$summary"
+  { signoff run signoff/zlin_l2vc-count.toml -j "$threads" --out "$eco_out" > "$logs/signoff_count.log" 2>&1
+    signoff run signoff/zlin_l2vc-count.toml -D workload=bist --only power,ir -j "$threads" --out "$eco_bist" \
+      > "$logs/signoff_count_bist.log" 2>&1; } &
+  eco_signoff_job=$!
+else
+  tail -n 20 "$logs/eco_count.log"
+  echo "FAIL eco_count layout (log $logs/eco_count.log)" | tee -a "$summary"
+  failed=$((failed + 1))
+fi
+
 # Own checks of the final layout and netlist
 export PNR="$pnr" SIGNOFF_OUT="$signoff_out" BIST_OUT="$bist_out" THREADS="$threads"
 step utilization     make check-layout
@@ -117,16 +135,11 @@ bist_ok "$bist_verdict" || failed=$((failed + 1))
 # Release 1.1: the counter ECO on the 1.0 database
 # ----------------------------------------------------------------------------
 
-eco_pnr=build/eco_count/pnr
-eco_out=build/signoff/zlin_l2vc-count-workload
-eco_bist=build/signoff/zlin_l2vc-count-bist
-if wait "$eco_job"; then
-  echo "PASS eco_count layout" | tee -a "$summary"
-  signoff run signoff/zlin_l2vc-count.toml -j "$threads" --out "$eco_out" 2>&1 | tee "$logs/signoff_count.log"
+if [ "$eco_layout" -eq 1 ]; then
+  wait "$eco_signoff_job"
+  cat "$logs/signoff_count.log" "$logs/signoff_count_bist.log"
   eco_verdict=$(tail -n 1 "$logs/signoff_count.log")
   echo "signoff count: $eco_verdict" | tee -a "$summary"
-  signoff run signoff/zlin_l2vc-count.toml -D workload=bist --only power,ir -j "$threads" --out "$eco_bist" \
-    2>&1 | tee "$logs/signoff_count_bist.log"
   eco_bist_verdict=$(tail -n 1 "$logs/signoff_count_bist.log")
   echo "signoff count bist: $eco_bist_verdict" | tee -a "$summary"
   verdict_ok "$eco_verdict" || failed=$((failed + 1))
@@ -145,10 +158,6 @@ if wait "$eco_job"; then
   step eco_count_saturate   make eco-count-saturate
   make worst-paths > "$logs/eco_worst_paths.log" 2>&1 \
     || { echo "FAIL worst paths of the ECO (log $logs/eco_worst_paths.log)" | tee -a "$summary"; failed=$((failed + 1)); }
-else
-  tail -n 20 "$logs/eco_count.log"
-  echo "FAIL eco_count layout (log $logs/eco_count.log)" | tee -a "$summary"
-  failed=$((failed + 1))
 fi
 
 echo "own checks: $passed passed, $open open, $failed failed" | tee -a "$summary"

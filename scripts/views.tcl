@@ -11,6 +11,7 @@ proc setting {name default} {
 }
 
 set views_dir   [setting VIEWS       build/views]
+set sdc_dir     [setting VIEW_SDC_DIR constraints]
 set signoff_dir [setting SIGNOFF_OUT build/signoff/zlin_l2vc]
 set step        [setting VIEW_STEP   all]
 set odb_file    $build_dir/6_final.odb
@@ -150,9 +151,9 @@ if {$step eq "sdc"} {
   read_db $odb_file
 
   set ::clock_tree_built 1
-  lassign [quiet_read {read_sdc constraints/$mode.sdc}] problems text
+  lassign [quiet_read {read_sdc $::sdc_dir/$mode.sdc}] problems text
   if {$problems} {
-    fault "constraints/$mode.sdc: $problems warnings or errors: [first_problems $text]"
+    fault "$::sdc_dir/$mode.sdc: $problems warnings or errors: [first_problems $text]"
   }
   write_sdc -no_timestamp [view_path sdc $mode]
   step_end

@@ -180,6 +180,27 @@ proc buffered_source {reference} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
     lappend ::new_cells $buffer
+
+    # A source net may drive 8 loads. Where the buffer is the ninth, it takes
+    # over a scan data input of the net, whose shift path only gains a buffer.
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads > 8} {
+      set moved 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          $iterm disconnect
+          $iterm connect $output
+          set moved 1
+          break
+        }
+      }
+      if {!$moved} {
+        stage_fail "net [$net getName] would drive $loads loads and has no scan data input to hand over"
+      }
+    }
     dict set ::anchors [$buffer getName] [driver_location $net]
     dict set ::source_buffers $key $output
   }
