@@ -6,11 +6,27 @@
 source flow/common.tcl
 source flow/timing.tcl
 
-# ECO_STEP is patch (the edit, repair and route) or report
+# ECO_STEP is patch (the edit, repair and route), extract or report
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "patch"}]
-if {$step ni {patch report}} {
+if {$step ni {patch extract report}} {
   stage_fail "unknown ECO_STEP '$step'"
 }
+
+# ============================================================================
+# Extraction of a routed round
+# ============================================================================
+
+# extract_parasitics takes the router's patches off every wire of its
+# session, so each routed round is extracted from its saved database in a
+# session of its own.
+if {$step eq "extract"} {
+  read_db $::env(EXTRACT_DB)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $::env(EXTRACT_SPEF)
+  exit
+}
+
 foreach name {START_DB EDITS} {
   if {![info exists ::env($name)]} {
     stage_fail "$name is not set"
@@ -655,11 +671,26 @@ proc size_up_new {margin} {
 }
 set driven [dict create]
 
+set eco_script [info script]
+proc routed_parasitics {name} {
+  save_stage $name
+  set spef $::build_dir/$name.spef
+  if {[catch {exec env ECO_STEP=extract EXTRACT_DB=$::build_dir/$name.odb EXTRACT_SPEF=$spef \
+                [info nameofexecutable] -no_init -exit $::eco_script >& $::build_dir/logs/${name}_extract.log}] ||
+      ![file readable $spef]} {
+    stage_fail "extraction of $name failed, log in $::build_dir/logs/${name}_extract.log"
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set copy [file rootname $spef]_$corner.spef
+    scale_spef_capacitance $spef $copy $scale
+    read_spef -corner $corner $copy
+  }
+}
+
 set changed_nets [route_changed [dict create]]
 for {set round 1} {1} {incr round} {
-  load_routed_parasitics $build_dir/eco_count_routed.spef
+  routed_parasitics eco_count_routed_$round
   report_endpoints "routed, round $round"
-  save_stage eco_count_routed_$round
   if {[worst_slack $endpoints max slow] >= 0.0 && [worst_slack $endpoints min fast] >= 0.0} {
     break
   }
