@@ -397,3 +397,46 @@ Two parts are not fully covered. An error that arises inside a data macro in
 use is not detected (DR-18). The exact cycle of DR-14 depends on the phase
 between the core and bus clocks, which a bench run reaches only by chance, so
 the pipeline model is its main cover.
+
+The findings of the sixth review are covered by the release 1.1 runs (run
+35 and the bench of the patched copy), with the results below.
+
+=====  ===============================================================
+ID     Result of its covering run
+=====  ===============================================================
+DR-42  Section 4.1 now says that a write accepted at edge 40 clears,
+       and notes that a later ``rst_spi_n`` hides its status bit. Not
+       tested on ``COUNT`` by the bench, listed open
+DR-43  Run spi: the slowed frame across a core reset is refused, the
+       counts made after the reset are read, and the repeated write
+       clears them
+DR-44  Proof of the counter rules passes on the patched register file
+       and fails on the 1.0 one; equivalence of both netlists passes
+       (run 35). Run spi finds the step of edge 40 against one offer
+       and one install
+DR-45  Proof as DR-44. Run count_saturate: 65,800 castouts and 65,798
+       offers, both halves held at 0xFFFF, a clear from 0xFFFF with a
+       read hit in the clear's core cycle read 0x00010000
+DR-46  Twelve of twelve runs pass on the patched RTL and on both
+       netlists (run 35)
+DR-47  Cone comparison: 34 changed inputs of 2,003 restructured;
+       equivalence of the final netlist with the patched synthesis
+       passes (run 35)
+DR-48  Section 4.1 states it; the random runs take such a read as a
+       possible offer
+DR-49  Section 4.1 states it; runs random and spi read ``COUNT``
+       within the model's range
+DR-50  Section 4.1 gains the row; run reset_random passes
+DR-51  Section 4 reworded as proposed
+DR-52  Proof as DR-44
+DR-53  Run spi: frames cut after 9 and 39 edges and a write refused
+       after ``rst_spi_n`` leave ``COUNT`` as it was
+DR-54  Crossings pass, 17 of 17 items (run 35); no flop added
+DR-55  Scan shift through every chain passes on the ECO's netlist, and
+       the clock tree check of the frozen table passes (run 35)
+DR-56  Run spi reads 0x00000101 at 0x07 on the patched RTL and both
+       netlists; the 1.0 bench reads 0 there on 1.0
+=====  ===============================================================
+
+DR-42 is covered by the specification alone: no bench run resets the SPI
+domain between edges 40 and 41 of a write to ``COUNT``.

@@ -18,12 +18,14 @@ accepted write clears them, and ``REVISION`` at 0x07 reads 0x00000101
 modes, scan chains, BIST and the castout rate are those of 1.0. No register
 was added.
 
-The release is commit COMMIT33. Its layout is that of run 33, ``make
+The release is commit 07ee495 (the commits after it change the documents,
+the run records and the pending list). Its layout is that of run 35, ``make
 signoff THREADS=8`` of that commit on the build folder of run 32, a clean
 checkout of commit 6cb580b whose 1.0 layout is byte for byte that of run
 31 (GDS MD5 ``caf7b9b460ef1f4bafa99529915d6b9d``). Every 1.0 stage of
-run 33 was up to date by its content stamp except the GDS step, whose
-script changed and wrote the same GDS again. The ECO and its record are
+run 35 was up to date by its content stamp. The ECO's GDS has MD5
+``2fae8da95d215a436311547a0714a7eb``, and a second run of the same script
+(trial E6) gave it byte for byte. The ECO and its record are
 described in the run record "Release 1.1, the counter ECO on the 1.0 routed
 database".
 
@@ -34,12 +36,57 @@ release 1.0, so ``make signoff`` still builds and signs off 1.0 first.
 2. Sign-off
 ===========
 
-SIGNOFF33
+The sign-off command on run 35's 1.0 GDS printed, as in run 31:
+
+.. code-block:: text
+
+   SIGNOFF OPEN zlin_l2vc-workload (not signed off): 26 passed; open: routing, electrical, sdc;
+   not applicable: lock, frozen, rebuilt, levels, faults
+
+On the 1.1 GDS it printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zlin_l2vc-count-workload (not signed off): 26 passed; failed: goals, record;
+   open: routing, electrical; not applicable: lock, rebuilt, levels, faults
+
+Goals failed only because the pending list still held a row for the
+rerouted nets, under which nothing failed (1,073 against the goal of
+1,106), and record because ``runs/signoff.csv`` had no row for the 1.1
+configuration. The row was removed, and ``signoff run
+signoff/zlin_l2vc-count.toml --record`` on run 35's build wrote the 1.1 row
+of ``runs/signoff.csv``; its verdict is given in section 5. Routing and
+electrical are open only on the rows that 1.0 also has (top layer, pad
+load), and the sdc check passes on the bounded constraints.
+
+RELEASE11
 
 3. Results
 ==========
 
-RESULTS33
+Every figure below is from run 35.
+
+====================================  ==========================  ==========================================
+Item                                  Limit                       Release 1.1
+====================================  ==========================  ==========================================
+Castout rate                          9 bus cycles, 0 retries     9.000, 0 retries
+Bench, gate simulations               all pass                    12 of 12 on RTL, 24 of 24 on the netlists
+Saturation run, proof                 pass                        pass, pass (own checks)
+Coverage, mutants                     90 %, 26/30 and 14/20       97.8 % / 97.5 %, 29/30 and 18/20
+Equivalence                           proved                      proved, 7,187 registers
+Setup (func, bist)                    >= 0                        +0.098 ns slow, +2.683 typ, +3.266 fast
+Hold                                  >= 0                        +0.148 slow, +0.120 typ, +0.074 fast;
+                                                                  bus output +0.044 ns
+Clock pin slew at typical             150 ps                      143.0 ps
+Utilization                           52 % (2-point band)         53.5 %
+Static drop, workload                 1.6 % at measured power     0.182 % VDD, 0.160 % VSS (144.5 mW)
+DRC, LVS                              0, clean                    0, clean
+Frozen check                          pass                        7 of 7 items
+ECO goals                             section 4 of the record     484 added, 91 removed, 0 moved or
+                                                                  resized, 1,073 nets rerouted
+====================================  ==========================  ==========================================
+
+OWN11
 
 4. Changes against 1.0 besides the registers
 ============================================
@@ -57,4 +104,14 @@ RESULTS33
 5. Open items
 =============
 
-OPEN33
+* Pad load: 10.39 pF on the 40 bidirectional pads and 10.25 pF on
+  ``spi_miso`` against their tables' 10 pF (pending row, as in 1.0).
+* Top layer (``tool:``): the 58 signal ports on the bond pads in TopMetal2
+  are counted as routing above Metal5, as in 1.0.
+* The kit's extra DRC rules were not run on the 1.1 GDS.
+* Dynamic drop, electromigration and the I/O supply's own drop are not
+  analysed. The data macros hold no parity.
+* The synthesized and final netlists are not driven to 0xFFFF in
+  simulation. Equivalence with the patched synthesis carries the RTL's
+  proof and saturation run to them.
+* Mutant survivors 1 of 30 and 2 of 20, those of 1.0.

@@ -100,10 +100,13 @@ Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold
                                release run
 32   commit 6cb580b, clean     fix stage, GDS    +0.146         0.000       +0.074 fast   0         0      0.809 mm2,
      checkout                                                               +0.148 slow                      53.3 % util.
-33   commit COMMIT33 on run    1.0 sign-off;     R33SETUP       0.000       R33HOLD       0         0      R33AREA
-     32's build (release 1.1)  1.1 ECO, GDS,
-                               sign-off run,
-                               release run
+33   commit a823db5 on run     1.1 ECO, GDS,     +0.198 (ECO)   --          --            0         --     --
+     32's build                stopped
+34   commit 0b536aa on run     1.1 ECO, GDS,     +0.289 (ECO)   --          --            0         15,489 --
+     32's build                sign-off, stopped                                                   Min_Area
+35   commit 07ee495 on run     1.0 sign-off;     +0.098         0.000       +0.074 fast   0         0      0.814 mm2,
+     32's build (release 1.1)  1.1 ECO, GDS,                                +0.148 slow                      53.5 % util.
+                               sign-off run
 ===  ========================  ================  =============  ==========  ============  ========  =====  ==============
 
 Runs 6 to 11 continue from a placement of run 4's netlist through scan
@@ -152,12 +155,14 @@ that commit, is the build of release 1.0, on which the release run was made.
 
 Run 32 is ``make gds picture-final THREADS=8`` from a clean checkout of
 commit 6cb580b, whose final DEF and GDS are byte for byte those of run 31.
-Run 33 is ``make signoff THREADS=8`` of the release 1.1 commit on run 32's
-build folder: every 1.0 stage was up to date by its content stamp except
-the GDS step, whose script changed and wrote the same GDS again, then the
-1.0 sign-off, the release 1.1 ECO on the 1.0 database and its sign-off.
-Trials E1 to E4 of the ECO ran on run 31's database in the project's own
-build folder, and E4 gave run 33's ECO database, DEF and GDS byte for byte
+Runs 33 to 35 are ``make signoff THREADS=8`` of the release 1.1 commits on
+run 32's build folder: every 1.0 stage was up to date by its content stamp
+(run 33 ran the GDS step again, whose script had changed, and wrote the same
+GDS), then the 1.0 sign-off, the release 1.1 ECO on the 1.0 database and its
+sign-off. Runs 33 and 34 were stopped once their ECO showed a fanout miss
+and the loss of the router's patches; run 35 is the build of release 1.1.
+Trials E1 to E6 of the ECO ran on run 31's database in the project's own
+build folder, and E6 gave run 35's ECO database, DEF and GDS byte for byte
 (record eco_count.rst).
 
 Runs 4 and 5 are the chip at its chosen size. In run 5 the bus clock is

@@ -13,22 +13,70 @@ memory BIST.
 
 *The routed chip of release 1.0: bus row of 55 pads along the south edge,
 tag row and lower data row above the bus region, bank channel, upper data row
-under the north pads. Release 1.1 changes 478 cells of it
+under the north pads. Release 1.1 adds 500 cells to it
 (runs/eco_count_region.png).*
 
 The table gives each target against the measured result of release 1.1
-(run 33, commit COMMIT33, the ECO on the 1.0 layout) and of release 1.0
+(run 35, commit 07ee495, the ECO on the 1.0 layout) and of release 1.0
 (run 31, commit 733906a).
 
-TABLE33
+| Target | Limit | Release 1.1 (run 35) | Release 1.0 (run 31) |
+|---|---|---|---|
+| Castout rate without retry | 9 bus cycles, 0 retries | 9.000, 0 retries | 9.000, 0 retries |
+| Bench runs on RTL, synthesized and final netlists | all pass | 12 of 12 on each (patched bench) | 12 of 12 on each |
+| `COUNT` holds at 0xFFFF, clears on a write; `REVISION` | interface section 4 | both halves to 0xFFFF by traffic on RTL (`make eco-count-saturate`), proof of the counter rules (`make eco-count-proof`) | not in 1.0 |
+| BIST on the final netlist, planted faults | pass, each in its own macro | pass, 5 of 5 | pass, 5 of 5 |
+| Coverage | 90 % of lines and branches | 97.8 % and 97.5 % | 97.8 % and 97.5 % |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (the 1.0 survivors) | 29 of 30, 18 of 20 |
+| Equivalence, final against synthesized | proved | proved against the patched synthesis (7,187 registers) | proved (7,187 registers) |
+| Setup, func and bist | >= 0 | +0.098 ns slow, +2.683 typ, +3.266 fast | +0.146, +2.683, +3.266 ns |
+| Hold, every mode | >= 0 at every corner | +0.148 ns slow, +0.120 typ, +0.074 fast (registers); shift +0.315 slow | +0.148, +0.118, +0.074 ns |
+| Bus output hold, 2 ns at fast | >= 0 | +0.044 ns (`bus_ad[22]`) | +0.044 ns |
+| Core clock skew and insertion | 0.6 ns, 3.5 ns | ECOCLOCK | 0.490 ns, 3.152 ns slow |
+| Static IR drop at 1.25 x power-virus power | 2 % per rail (1.6 % measured) | 0.182 % VDD / 0.160 % VSS (workload, 144.5 mW); BIST run in the record | 0.275 % / 0.250 % (BIST), 0.181 % / 0.160 % (workload) |
+| Drop at clock buffers and gates | 1.2 % measured | CELL11 | 0.518 % (BIST) |
+| Utilization | 52 % (2-point band) | 53.5 % (cells 0.814 mm2) | 53.3 % |
+| Cells and nets changed by the ECO | within twice the changed cones and nets | 484 added (goal 488), 91 removed (322), 0 moved or resized, 1,073 nets rerouted (1,106) | -- |
+| DRC without waiver, LVS | 0, clean | 0 markers, clean | 0 markers, clean |
+| Scan shift through all 8 chains, reset-x | pass | pass, pass (1.0 chains) | pass, pass |
+| SIGNOFF PASS on the final GDS | PASS | VERDICT11 | SIGNOFF OPEN on three listed rows |
+
 
 ## Status
 
-STATUS33
+Release 1.1 is commit 07ee495 (the commits after it change the documents,
+the run record and the pending list): the ECO of `eco/count/` on the 1.0
+layout, built and judged by run 35, `make signoff THREADS=8` on the build
+folder of run 32, a clean checkout of 6cb580b whose 1.0 GDS is byte for byte
+run 31's. Release 1.0 is commit 733906a (run 31) and is still rebuilt and
+judged by the same `make signoff`; in run 35 it gave `SIGNOFF OPEN` on its
+three listed rows again. Neither release is signed off by the command: only
+SIGNOFF PASS is. The verdicts, the release runs and the history are in
+`doc/release_1.1.rst`, `doc/release_1.0.rst`, `runs/eco_count.rst` and
+`runs/README.rst`.
 
 ## Open items
 
-OPEN33
+Each item stands in `signoff/pending` with its figure and cause.
+
+- **Pad load** (both releases): 10.39 pF on the 40 bidirectional pads and
+  10.25 pF on `spi_miso` against their tables' 10 pF (runs/pad_load.rst).
+- **Top layer** (`tool:`, both releases): the check counts the 58 signal
+  ports on the bond pads in TopMetal2 as routing above Metal5; the layer
+  rule of `make check-layout` stands in.
+- **Driver of the bidirectional bus pins** (`tool:`, release 1.0 only):
+  `write_sdc` drops an input transition whose four values all differ
+  (runs/sdc_driver_probe.rst), so the check reads no pin edge. The own check
+  `make bus-transition` reads the edge that the timer applies at every pin
+  in every mode and corner and stands in. Release 1.1's constraints bound
+  each limit by one value, and its sdc check passes.
+
+Not in the pending list: the kit's extra DRC rules (8,716 off-grid Metal1 pin
+markers inside the kit's macro and clamp cells, 1,126 Pad.fR and 580
+recommended-rule markers in the pad cells, on the 1.0 GDS; not run on the
+1.1 GDS), dynamic drop, electromigration and the I/O supply's own drop (not
+analysed), no parity inside the data macros, and mutant survivors 1 of 30
+and 2 of 20 (doc/verification.rst).
 
 ## Use
 
