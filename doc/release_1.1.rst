@@ -59,7 +59,20 @@ of ``runs/signoff.csv``; its verdict is given in section 5. Routing and
 electrical are open only on the rows that 1.0 also has (top layer, pad
 load), and the sdc check passes on the bounded constraints.
 
-RELEASE11
+The release bars were read once on run 35's 1.1 build with ``signoff run
+signoff/zlin_l2vc-count.toml --release``, started before the pending row
+for the rerouted nets was removed and before ``runs/signoff.csv`` held a 1.1
+row. The verdict as printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zlin_l2vc-count-workload (not signed off): 26 passed; failed: routing, electrical,
+   goals, record; not applicable: lock, rebuilt, levels, faults
+
+Routing and electrical fail only on the top-layer and pad-load rows, which
+the release bars do not accept as open. Goals and record failed for the
+reasons given above, both mended after the run; no second release run was
+made. Release 1.1 is therefore not signed off by the command.
 
 3. Results
 ==========

@@ -130,11 +130,12 @@ def read_signoff(folder, odb_hash):
         if not isinstance(figures.get(key), (int, float)):
             fail(f"{folder}/report.json has no figure {key}")
 
-    # The report must describe the database that sign-off read.
+    # The report must describe the database that sign-off read. An ECO's
+    # report also names the database that its frozen check starts from.
     hashes = [value for path, value in report.get("inputs", {}).items() if path.endswith("6_final.odb")]
-    if len(hashes) != 1:
-        fail(f"{folder}/report.json names {len(hashes)} final databases among its inputs")
-    if hashes[0] != odb_hash:
+    if not hashes:
+        fail(f"{folder}/report.json names no final database among its inputs")
+    if odb_hash not in hashes:
         fail(f"{folder} was signed off on another database (sha256 {hashes[0][:12]}, given {odb_hash[:12]})")
 
     total = [item.get("text", "") for item in checks["power"].get("items", []) if item.get("name") == "total"]

@@ -147,7 +147,7 @@ if [ "$eco_layout" -eq 1 ]; then
 
   # Own checks of the ECO's layout, with the 1.0 chains
   export PNR="$eco_pnr" SIGNOFF_OUT="$eco_out" BIST_OUT="$eco_bist" CHAINS="$pnr/reports/5_1_stitch_chains.rpt"
-  step eco_utilization      make check-layout
+  step eco_utilization      make eco-count-check-layout
   step eco_clock_tree       make clock-tree
   step eco_clock_cell_drop  make clock-cell-drop
   step eco_ir_maps          make ir-maps IR_PREFIX=count_

@@ -18,7 +18,7 @@ ECO_LIBS   := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: eco-count-copy eco-count-synth eco-count-cone eco-count eco-count-layout eco-count-gds \
-        eco-count-bench eco-count-saturate eco-count-proof
+        eco-count-bench eco-count-saturate eco-count-proof eco-count-check-layout
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -93,3 +93,8 @@ eco-count-saturate: eco-count-copy
 # Counter rules proved on the patched register file, and failed on 1.0's
 eco-count-proof: eco-count-copy
 	bash eco/count/count_proof.sh $(ECO_SRC)/rtl
+
+# The layout check on the ECO's database. The check-layout target would
+# first build the 1.0 flow's stages in the ECO's folder.
+eco-count-check-layout:
+	CHECK_DB=$(ECO_PNR)/6_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
