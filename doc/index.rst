@@ -31,4 +31,6 @@ Document                                                Content
 `Zlin-L2VC static IR drop report <ir_report.rst>`_      Power-virus workloads, grid, drop per rail, pad
                                                         currents, clock cells (generated)
 `Zlin-L2VC release 1.0 <release_1.0.rst>`_              Release commit, runs, results and open items
+`Zlin-L2VC release 1.1 <release_1.1.rst>`_              The counter ECO: commit, runs, results and open
+                                                        items
 ======================================================  ====================================================

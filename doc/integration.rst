@@ -146,9 +146,9 @@ timed at the board. The reset pins are asynchronous. In scan shift, at
 50 ns, the scan pins are timed against the clock of their chain, and the
 bus and SPI pads take the setup figures of the bus pins.
 
-Run 31 (release 1.0, the layout of runs 29 and 30) met output setup with
-1.504 ns to spare at the slow corner and output hold with 0.044 ns at the
-fast corner. The 40 bidirectional bus pins
+Run 31 (release 1.0, the layout of runs 29 and 30) and run 35 (release
+1.1) met output setup with 1.504 ns to spare at the slow corner and output
+hold with 0.044 ns at the fast corner. The 40 bidirectional bus pins
 are driven in the constraints by the edge of the other agent's 30 mA pad
 into the board's 10 pF (2.442 and 2.508 ns for setup, 1.183 and 1.194 ns
 for hold), and their inputs met setup and hold in that run.

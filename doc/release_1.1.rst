@@ -53,9 +53,14 @@ On the 1.1 GDS it printed:
 Goals failed only because the pending list still held a row for the
 rerouted nets, under which nothing failed (1,073 against the goal of
 1,106), and record because ``runs/signoff.csv`` had no row for the 1.1
-configuration. The row was removed, and ``signoff run
+configuration. The row was removed, and a full ``signoff run
 signoff/zlin_l2vc-count.toml --record`` on run 35's build wrote the 1.1 row
-of ``runs/signoff.csv``; its verdict is given in section 5. Routing and
+of ``runs/signoff.csv``. It printed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN zlin_l2vc-count-workload (not signed off): 27 passed; open: routing, electrical;
+   not applicable: lock, rebuilt, levels, faults, record Routing and
 electrical are open only on the rows that 1.0 also has (top layer, pad
 load), and the sdc check passes on the bounded constraints.
 
@@ -99,7 +104,34 @@ ECO goals                             section 4 of the record     484 added, 91 
                                                                   resized, 1,073 nets rerouted
 ====================================  ==========================  ==========================================
 
-OWN11
+The own checks of the ECO's layout in run 35 are listed below. ``make
+signoff``'s layout check on the ECO's folder first built the 1.0 flow's
+stages there, because its target depends on the 1.0 final stage; it was
+stopped at the route stage, before any final output was written (the ECO's
+database, DEF and GDS kept their MD5), and the ECO's own checks were run
+again by their make targets on the same build (commit 5272c4b gives the
+layout check a target of its own). The 1.0 own checks of run 35 passed 13 of
+13. The saturation run on run 35's build had not finished building when this
+note was written; it passed on the same patches in CI and in a trial.
+
+=====================  ==========================================================  ======
+Check                  Result on the 1.1 layout                                    Status
+=====================  ==========================================================  ======
+``check-layout``       53.5 % utilization, pads, macros, keep-outs, scan, layers,  pass
+                       TM2.bR
+``clock-tree``         Skew 0.490 / 0.344 / 0.262 ns, insertion 3.152 / 2.013 /    pass
+                       1.376 ns at slow / typical / fast, every mode
+``clock-cell-drop``    0.519 % (BIST), 0.338 % (workload) against 1.2 %            pass
+``ir-maps``            runs/ir_count_*.png                                         pass
+``bus-transition``     160 of 160 edges at 2.508 / 1.183 ns in every mode and      pass
+                       corner
+``scan-shift``         7,187 flops through the 8 chains of 1.0                     pass
+``reset-x``            516 checks, no control output unknown after reset           pass
+``eco-count-proof``    Counter rules proved on 1.1, failed on 1.0                  pass
+Saturation run         Both halves held at 0xFFFF by traffic (65,800 castouts,     see
+                       65,798 offers) in CI of a823db5 and a trial on the same     below
+                       patches
+=====================  ==========================================================  ======
 
 4. Changes against 1.0 besides the registers
 ============================================

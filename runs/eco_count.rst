@@ -200,9 +200,11 @@ lines, 97.5 % of branches), mutants (29 of 30, 18 of 20, the survivors of
 1.0), power (144.5 mW in the workload) and static drop (0.182 % VDD, 0.160 %
 VSS, workload). Routing and electrical are open only on the 1.0 rows (top
 layer and pad load), and the sdc check passes on the bounded constraints.
-The ECO's own checks (utilization, clock tree, clock-cell drop, IR maps, bus
-pin edges, scan shift with the 1.0 chains, reset-x, the proof and the
-saturation run) are listed in ``doc/release_1.1.rst`` as run 35 gave them.
+The ECO's own checks (utilization 53.5 %, clock skew 0.490 ns and insertion
+3.152 ns at slow, clock-cell drop 0.519 %, IR maps, bus pin edges, scan
+shift with the 1.0 chains, reset-x, the proof and the saturation run) are
+listed in ``doc/release_1.1.rst``. The BIST power-virus run gave 144.2 mW
+and 0.275 % VDD, 0.250 % VSS.
 
 7. Picture
 ==========
@@ -221,8 +223,13 @@ and lie partly outside it.
   the pending row for the rerouted nets had nothing under it any more (the
   count had fallen from 27,575 to 1,073 once the patches were kept), and
   record, because ``runs/signoff.csv`` had no row for the 1.1 configuration.
-  The row was removed and a ``--record`` run made on run 35's build
-  (``doc/release_1.1.rst``).
+  The row was removed, and a full ``--record`` run on run 35's build wrote
+  the 1.1 row and printed ``SIGNOFF OPEN zlin_l2vc-count-workload (not
+  signed off): 27 passed; open: routing, electrical``, open only on the
+  top-layer and pad-load rows of 1.0.
+* The ECO's own checks of run 35 were run by their make targets after the
+  layout check's target had started the 1.0 stages in the ECO's folder
+  (``doc/release_1.1.rst``, section 3).
 * The kit's extra DRC rules were not run on the 1.1 GDS.
 * The 1.0 sign-off parasitics were not used for the repair (section 2).
 * The synthesized and final netlists are not driven to 0xFFFF in simulation;

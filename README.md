@@ -32,14 +32,14 @@ The table gives each target against the measured result of release 1.1
 | Setup, func and bist | >= 0 | +0.098 ns slow, +2.683 typ, +3.266 fast | +0.146, +2.683, +3.266 ns |
 | Hold, every mode | >= 0 at every corner | +0.148 ns slow, +0.120 typ, +0.074 fast (registers); shift +0.315 slow | +0.148, +0.118, +0.074 ns |
 | Bus output hold, 2 ns at fast | >= 0 | +0.044 ns (`bus_ad[22]`) | +0.044 ns |
-| Core clock skew and insertion | 0.6 ns, 3.5 ns | ECOCLOCK | 0.490 ns, 3.152 ns slow |
-| Static IR drop at 1.25 x power-virus power | 2 % per rail (1.6 % measured) | 0.182 % VDD / 0.160 % VSS (workload, 144.5 mW); BIST run in the record | 0.275 % / 0.250 % (BIST), 0.181 % / 0.160 % (workload) |
-| Drop at clock buffers and gates | 1.2 % measured | CELL11 | 0.518 % (BIST) |
+| Core clock skew and insertion | 0.6 ns, 3.5 ns | 0.490 ns, 3.152 ns slow (own `clock-tree`, unchanged) | 0.490 ns, 3.152 ns slow |
+| Static IR drop at 1.25 x power-virus power | 2 % per rail (1.6 % measured) | 0.275 % / 0.250 % (BIST, 144.2 mW), 0.182 % / 0.160 % (workload, 144.5 mW) | 0.275 % / 0.250 % (BIST), 0.181 % / 0.160 % (workload) |
+| Drop at clock buffers and gates | 1.2 % measured | 0.519 % (BIST), 0.338 % (workload) | 0.518 % (BIST) |
 | Utilization | 52 % (2-point band) | 53.5 % (cells 0.814 mm2) | 53.3 % |
 | Cells and nets changed by the ECO | within twice the changed cones and nets | 484 added (goal 488), 91 removed (322), 0 moved or resized, 1,073 nets rerouted (1,106) | -- |
 | DRC without waiver, LVS | 0, clean | 0 markers, clean | 0 markers, clean |
 | Scan shift through all 8 chains, reset-x | pass | pass, pass (1.0 chains) | pass, pass |
-| SIGNOFF PASS on the final GDS | PASS | VERDICT11 | SIGNOFF OPEN on three listed rows |
+| SIGNOFF PASS on the final GDS | PASS | SIGNOFF OPEN, open only on the two 1.0 rows (pad load, top layer), after the `--record` run; `--release`: FAIL on those rows and on two since mended | SIGNOFF OPEN on three listed rows |
 
 
 ## Status
