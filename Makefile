@@ -325,3 +325,4 @@ pad-list:
 # ----------------------------------------------------------------------------
 
 include eco/count/eco.mk
+include eco/spare/eco.mk

@@ -21,8 +21,11 @@ core clock's region trees, the inner nets on Metal4 and Metal5 and the
 balancing by subtree, gave ten findings (DR-32 to DR-41). A sixth, of the
 release 1.1 change to ``COUNT`` and ``REVISION`` before its patch was
 written, worked fifteen cases (DR-42 to DR-56), of which ten were faults
-and five held. Every fix is now part of the specification, the constraints,
-the flow or the release 1.1 patches.
+and five held. A seventh, of the release 1.2 spare clusters (chip
+specification section 15) before their ECO script was written, worked
+eighteen cases (DR-57 to DR-74), of which thirteen were faults and five
+held. Every fix is now part of the specification, the constraints, the flow
+or the ECO patches and scripts.
 
 
 1. Findings
@@ -305,6 +308,84 @@ DR-56  ``REVISION`` reads. Release 1.0 returns 0 with  holds     None           
        status bit 1 from the read mux's default,                                                       and netlists
        release 1.1 returns 0x00000101, and both
        ignore writes to address 7
+DR-57  The reach of 300 um. The first probe compared   High      The probe now compares every spare    make eco-spare-reach; own distance
+       the detour with the same path at d = 0, so it             type with the direct stage at the     check on the 1.2 layout
+       left out the spare gate's own delay and the               1.05 derate. The limit is 200 um
+       late derate. With both, a fix through OAI21 or            (0.853 ns for the slowest gate), the
+       XOR2 adds 1.21 and 1.18 ns at 300 um, against             plan 170 um, and 63 clusters in
+       the 0.86 ns that 99.5 % of the register inputs            place of 32
+       have
+DR-58  A spare flop with reset. Reset leaves carry 8   Medium    Section 15.5 step 3: a reset net of   Specification section 15.5 only; no
+       loads, so most clusters have no reset net with            the domain with fewer than 8 loads    fix uses a spare flop in 1.2
+       a free load within reach                                  within 200 um, else the flop is not
+                                                                 used by a metal-only fix. A register
+                                                                 without reset takes the cluster's
+                                                                 tie-high
+DR-59  The first procedure joined every spare flop to  Medium    Step 3 joins the clock and reset of   Specification section 15.5; sign-off
+       the core clock and core reset, so a fix in the            the register's own domain             crossings on a later fix
+       bus or SPI domain would add an unsynchronized
+       crossing
+DR-60  A 300 um clock branch on a leaf driven by       Low       Step 3 takes a ``sg13g2_buf_8``       Specification section 15.5; own
+       ``sg13g2_buf_4`` or weaker stretches the edge             leaf, or a ``sg13g2_buf_4`` leaf      clock tree check on a later fix
+       of the leaf's other sinks past 0.17 ns and                with a branch of at most 150 um, and
+       moves them by 0.076 to 0.137 ns at slow, which            step 6 reads hold at fast on the
+       a metal-only fix cannot repair                            leaf's other sinks
+DR-61  The spare flops have ``SCD`` on tie nets, so    Medium    The layout check counts spare flops   Layout check on the 1.2 layout
+       the layout check that counts scan flops with              apart. Step 4 stitches a used flop    (spare flops counted apart); scan
+       scan data connected counted them as stitched.             by metal or lists it outside scan     shift simulation of every chain
+       A used spare flop is outside every chain
+DR-62  The spares take the place of filler cells,      Medium    Fillers are counted apart by the ECO  Sign-off frozen and goals on 1.2
+       which would break goals of no cell removed and            and by the sign-off figures (release  (cells removed 0, placement kept)
+       the placement keep, and step 5 had no fill                1.1 replaced fillers with 91 cells
+       step                                                      removed). Step 5 streams the GDS
+                                                                 again, which regenerates the fill
+DR-63  The ``[frozen]`` table for 1.2 was not stated,  Medium    Every cell of a cluster is named      Sign-off frozen on 1.2
+       and the tie cells were not named ``spare_*``              ``spare_*``. The table keeps logic
+                                                                 and clock tree with ``except =
+                                                                 ["spare_*"]``, since both count the
+                                                                 added flops
+DR-64  Equivalence of a later fix cannot pair a        Medium    Step 2 renames a used spare flop to   Specification section 15.5; sign-off
+       synthesized register with a ``spare_*``                   the reference register's name, which  equivalence on a later fix
+       instance                                                  changes no mask
+DR-65  Sites snapped to the rows only after the        Medium    Sites are snapped in every round,     Own distance check on the 1.2
+       median rounds could move by up to 105.7 um,               the first register is the lowest x    layout; two runs of the ECO give the
+       and a distance measured to the cluster's                  then the lowest y, a cluster is       same GDS
+       centre leaves the cells' spread unmeasured.               added where a register is beyond 190
+       The first site was ambiguous                              um of a cluster's farthest group
+                                                                 end, and the distance check measures
+                                                                 to the farthest cell
+DR-66  The room of 7,600 um2 is 0.18 of a point. Half  Low       Section 15.3 gives the room from the  Layout check of utilization on the
+       a point of the 4,139,372 um2 core is 20,697               measured 53.46 % (22,270 um2 to 54.0  1.2 layout
+       um2                                                       %)
+DR-67  Every tied spare flop is an unclocked register  Low       Section 15.4 and the integration      Sign-off timing checks on 1.2
+       pin for the timer, which section 15.4 did not             notes state the 63 pins
+       say
+DR-68  A NAND2 with both inputs joined is an           Low       The mapping rule is corrected, and    Specification section 15.1 and 15.5
+       inverter, not a buffer, and the cluster had no            each cluster gains one
+       logic 1                                                   ``sg13g2_tiehi`` with its output
+                                                                 open
+DR-69  The size of fix that the spares serve was not   Low       Section 15.1 states that one cluster  Specification section 15.1
+       stated. The 1.1 fix used 244 cells, which no              serves up to ten gates and one flop,
+       neighbourhood of clusters holds                           and that a fix the size of 1.1's
+                                                                 needs several clusters or a change
+                                                                 of the base layers
+DR-70  Tie cells shared by several spares: 26 inputs   holds     None                                  ECO check of loads per tie net;
+       on four tie-low cells, at most 7 loads each,                                                    sign-off fanout and capacitance
+       below 0.05 pF with their wire
+DR-71  Four-state reset and scan with tied spare       holds     None                                  Own reset-x and scan shift runs on
+       flops: a tied flop reads 0 from the start, no                                                   the 1.2 netlist
+       spare is on a chain and every spare ``SCE`` is
+       0
+DR-72  Equivalence and logic with dead spares: every   holds     None                                  Sign-off equivalence on 1.2
+       spare output has no load, so no compared
+       register or port has a spare in its fan-in
+DR-73  Hold at fast of a fix: a NAND2 detour of 250    holds     None                                  Specification section 15.2; sign-off
+       um raises the minimum path from 0.116 to 0.361                                                  hold on a later fix
+       ns, and a new counter flop's own loop through
+       XOR2 has 0.256 ns
+DR-74  IR drop and density: a cluster leaks 8.27 nW    holds     None                                  Sign-off IR and power on 1.2; DRC of
+       at slow and never switches, and its 191 um2 is                                                  the GDS
+       under 0.5 % of a 200 um density window
 =====  ==============================================  ========  ====================================  ====================================
 
 

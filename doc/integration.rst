@@ -299,8 +299,30 @@ The views of release 1.1 are written from its own constraints
 value per limit, so that its SDC view carries the pin edges.
 
 
-9. Open items
-=============
+9. Spare cells
+==============
+
+From release 1.2 the core holds 63 clusters of spare cells for fixes in the
+metal and via masks alone (Zlin-L2VC chip specification, section 15). Each
+cluster has two inverters, two NAND2, two NOR2, one AOI21, one OAI21, one
+MUX2, one XOR2, one scan flop with reset, four tie-low cells and one tie-high
+cell, all named ``spare_NN_*`` and dont-touch. Every register of the core
+lies within 200 um of every cell of a cluster. Every input is tied low,
+every output is open, and no spare is in a scan chain, so the spares change
+neither the function, the chains nor the pin timing of release 1.1.
+
+The spare flops' clock and reset pins are tied low in 1.2, not joined to a
+clock tree, so the clock trees, their skew and their insertion delay are
+those of release 1.1. A later fix joins a used flop's clock to a leaf of its
+own domain with fewer than 8 sinks and its reset to its domain's reset tree
+or to the cluster's tie-high cell, renames it to the register it stands
+for, and routes only the changed nets, as section 15.5 of the chip
+specification gives. The 63 spare clock pins appear as unclocked register
+pins in a timing report of the 1.2 netlist.
+
+
+10. Open items
+==============
 
 The items below are open for the integration of release 1.1 (run 33, the
 ECO on the layout of release 1.0), whose sign-off findings stand in the

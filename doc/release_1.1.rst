@@ -60,8 +60,9 @@ of ``runs/signoff.csv``. It printed:
 .. code-block:: text
 
    SIGNOFF OPEN zlin_l2vc-count-workload (not signed off): 27 passed; open: routing, electrical;
-   not applicable: lock, rebuilt, levels, faults, record Routing and
-electrical are open only on the rows that 1.0 also has (top layer, pad
+   not applicable: lock, rebuilt, levels, faults, record
+
+Routing and electrical are open only on the rows that 1.0 also has (top layer, pad
 load), and the sdc check passes on the bounded constraints.
 
 The release bars were read once on run 35's 1.1 build with ``signoff run

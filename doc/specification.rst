@@ -1117,3 +1117,190 @@ The outline follows from section 9.1, and the routed utilization of the
 frozen RTL was within the 2 points that the floorplan allows around 52 %,
 so the outline stays as it is. The floorplan keeps it for later netlists
 (run 29: 53.3 % routed).
+
+
+15. Spare cells
+===============
+
+From release 1.2 the layout carries clusters of spare cells, so that a small
+logic fix can be made in the metal and via masks alone. The clusters are
+added as an ECO on the routed 1.1 database, and no 1.1 cell or net changes.
+Every cell of a cluster, tie cells included, is named ``spare_*`` and is
+dont-touch. Every input is tied, every output is open, and no spare is in a
+scan chain.
+
+15.1 Cluster content
+--------------------
+
+The content follows from the fix that the 1.1 counter ECO made. Its 244
+copied gates fall into the classes below.
+
+==========================================  =====  =====
+Class (cells of the 1.1 ECO)                Cells  Share
+==========================================  =====  =====
+Inverters                                   64     26 %
+NOR2 (with NOR2B)                           54     22 %
+NOR3, NOR4                                  43     18 %
+NAND2 (with NAND2B)                         34     14 %
+NAND3, NAND4                                18     7 %
+AOI21, AOI22, AOI221, AO21                  16     7 %
+OAI21                                       9      4 %
+AND2 to AND4                                6      2 %
+==========================================  =====  =====
+
+Every one of these is built from inverters, two-input NAND and NOR gates and
+one AOI21 or OAI21 level, so those are the cluster's gates, with inverters
+and two-input gates two of each. The 1.1 fix needed no multiplexer, adder or
+new register, but a typical fix does: a select (MUX2), a counter's next
+state (a counter bit is its own value XOR the carry, so XOR2) and one more
+state bit. The spare flop is ``sg13g2_sdfrbpq_1``, the scan flop with
+asynchronous reset that every register of the design uses. Every input is
+tied low through ``sg13g2_tielo`` cells of at most 7 loads each (the
+library's fanout limit is 8). One ``sg13g2_tiehi`` with its output open
+gives a fix a logic 1, for example for ``RESET_B`` of a register without
+reset.
+
+==================  =====  ===========  ============
+Cell                Count  Inputs       Area (um2)
+==================  =====  ===========  ============
+sg13g2_inv_1        2      2            10.89
+sg13g2_nand2_1      2      4            14.52
+sg13g2_nor2_1       2      4            14.52
+sg13g2_a21oi_1      1      3            9.07
+sg13g2_o21ai_1      1      3            9.07
+sg13g2_mux2_1       1      3            18.14
+sg13g2_xor2_1       1      2            14.52
+sg13g2_sdfrbpq_1    1      5            63.50
+sg13g2_tielo        4      (26 loads)   29.03
+sg13g2_tiehi        1      (open)       7.26
+Total               16     26           190.51
+==================  =====  ===========  ============
+
+One cluster serves a fix of up to ten gates and one flop. A larger fix, such
+as the 244 gates of release 1.1, takes gates from several clusters or needs
+a change of the base layers.
+
+15.2 Reach
+----------
+
+A fix that moves a register input onto a spare gate adds a detour from the
+logic to the cluster and back. The added delay is found at the slow corner by
+the probe ``eco/spare/reach.tcl`` (``make eco-spare-reach``). A register
+drives one spare gate over d um of wire, which drives a register input over
+d um more, and the stage is compared with the direct register to register
+stage (0.294 ns). The wire is the mean signal wire of the fit to the slow
+corner's extracted SPEF (0.195 fF/um, 1.98 ohm/um over the routed Metal2 to
+Metal5 nets), and the late derate is 1.05 as at sign-off. Every other input
+of the gate is held so that the edge passes.
+
+=====  ======  ======  ======  ======  ======  ======  ======
+d      INV     NAND2   NOR2    AOI21   OAI21   MUX2    XOR2
+(um)   (ns)    (ns)    (ns)    (ns)    (ns)    (ns)    (ns)
+=====  ======  ======  ======  ======  ======  ======  ======
+0      0.039   0.063   0.094   0.081   0.137   0.179   0.180
+100    0.305   0.383   0.426   0.437   0.502   0.431   0.522
+150    0.432   0.538   0.585   0.597   0.676   0.539   0.687
+200    0.561   0.695   0.745   0.757   0.851   0.643   0.853
+250    0.691   0.852   0.906   0.918   1.027   0.763   1.018
+300    0.821   1.011   1.069   1.082   1.205   0.879   1.182
+=====  ======  ======  ======  ======  ======  ======  ======
+
+In release 1.1 (run 35's layout, slow corner, extracted), 7,151 of the 7,187
+register inputs (99.5 %) have at least 0.86 ns of setup slack, and 6,775
+(94.3 %) have at least 1.0 ns. The slowest spare gate adds 0.853 ns at 200
+um, so a fix through any spare meets setup at 99.5 % of the register inputs
+up to that distance. The limit is therefore 200 um of Manhattan distance
+from the centre of every register of the core to the centre of the farthest
+cell of its nearest cluster. The clusters are planned to 170 um, which leaves
+30 um for routing detours.
+
+15.3 Count and places
+---------------------
+
+Cluster sites are found from the 1.1 layout by query. A site is a point of a
+standard cell row, at least 30 um from the row's ends, outside every macro,
+halo and channel blockage, and any point is taken to its nearest site
+(snapped). The registers are taken in order of x, then y. The first site is
+the first register snapped, and each next site is the snapped register
+farthest from every site chosen so far, until the planned count is reached.
+Then, for 30 rounds, every register joins its nearest site (the lower index
+on a tie), and each site moves to the snapped median x and y of its
+registers, or to their snapped Manhattan centre where the median leaves one
+of them beyond 170 um. Because the sites follow the median of the
+registers, the clusters are spread in proportion to the registers around
+them. On the 1.1 database, 56 sites bring every register within 169.3 um of
+a site, and 48 leave one at 190.4 um.
+
+A cluster is placed as four groups, each a tie-low cell with the cells whose
+inputs it holds, abutted in one free run of filler cells. Each group takes
+the run where its farthest corner is nearest to the site. In the densest
+rows the nearest runs long enough for the flop's group (22.6 um) lie up to
+about 75 um from the site. Where a register is then beyond 190 um of the
+farthest group end of its nearest cluster, a cluster is added at that
+register, until none is, which leaves 10 um of the 200 um limit. On the 1.1
+database this adds 7 clusters to the 56 (``ECO_STEP=plan`` of the ECO
+script prints the figures). The registers per region are given below.
+
+==============================================  =========  ==========
+Region                                          Registers  Share
+==============================================  =========  ==========
+Below the tag row (bus interface, order, tag    5,187      72 %
+pipeline, capture FIFO, CSR and SPI)
+Bank channel (data banks, intervention and      1,959      27 %
+capture buffers, BIST)
+Between the data rows at the west end (CSR,     41         1 %
+SPI)
+==============================================  =========  ==========
+
+The 63 clusters hold 1,008 cells of 12,002 um2. Utilization in 1.1 is
+53.46 % ((814,246 + 1,398,773) um2 over the 4,139,372 um2 core), so 22,270
+um2 of cells keep it inside the 2 points above 52 %. With the spares it
+rises to about 53.75 %.
+
+15.4 Spare flops
+----------------
+
+A spare flop has ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low in
+1.2. It is held in reset, so its output is 0 in every mode. Its clock pin is
+an unclocked register pin for the timer, one of 63, all named ``spare_*``.
+Joining its clock pin to a leaf of a clock tree now would change the tree,
+add a load to a leaf that may already drive 8 sinks, and spend clock power
+on 63 flops that do nothing. The trees, their skew and the ``[frozen]``
+clock tree check therefore stay those of 1.1. The clock and the reset are
+joined only by the fix that uses the flop.
+
+15.5 Metal-only fix
+-------------------
+
+A fix that uses spares follows these steps on the released routed database:
+
+1. Synthesize the changed RTL, compare the cones as for release 1.1, and map
+   each new gate to a free spare of the same function in the nearest
+   cluster. An inverter pair serves as a buffer. A constant 1 comes from the
+   cluster's ``sg13g2_tiehi`` and a constant 0 from a tie-low net.
+2. Disconnect each used input from its tie net, and connect the spares'
+   inputs and outputs to the fix's nets. A tie net left with no load keeps
+   its tie cell. A used spare flop is renamed to the reference register's
+   name, which changes no mask and lets the equivalence check pair them.
+3. Join a spare flop's ``CLK`` to a leaf net of its own register's clock
+   domain, never of another domain. The leaf must drive fewer than 8 sinks,
+   from a ``sg13g2_buf_8``, or from a ``sg13g2_buf_4`` with a branch of at
+   most 150 um (a longer branch on a weaker leaf stretches the edge of its
+   other sinks beyond the tree's 0.17 ns). A register with reset takes
+   ``RESET_B`` from a net of its domain's reset tree with fewer than 8 loads
+   within reach, and a register without reset from the ``sg13g2_tiehi``.
+   Where no such leaf or reset net lies within 200 um, the flop cannot be
+   used by a metal-only fix.
+4. A used spare flop is in no scan chain. It is stitched into a chain by
+   metal (the chain table and the scan shift simulation change with it), or
+   it is listed as a register outside scan in the release note.
+5. Route only the changed nets (``global_route -start_incremental``, each
+   touched net's wire destroyed, ``-end_incremental``, ``detailed_route``)
+   with every cell held, and stream the GDS again, which regenerates the
+   metal fill. With no cell added or moved, the base layers and their fill
+   are those of the release, which the ``[frozen]`` keeps ``placement`` and
+   ``base_layers`` show.
+6. Sign off as for a release, with the changed RTL's synthesis as the
+   reference of the equivalence check, the own clock tree check on the
+   joined leaves, and hold at the fast corner on the other sinks of each
+   joined leaf.

@@ -362,12 +362,16 @@ foreach row [list $upper $lower] {
 # Scan
 # ----------------------------------------------------------------------------
 
+# Spare flops have their scan pins tied and are in no chain.
 set plain 0
 set scan  0
+set spare 0
 set stitched 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare [string match sg13g2_*df* $master]
+  } elseif {[string match sg13g2_sdf* $master]} {
     incr scan
     if {[[$inst findITerm SCD] getNet] ne "NULL"} {
       incr stitched
@@ -376,7 +380,7 @@ foreach inst $cells {
     incr plain
   }
 }
-puts "scan flops $scan, plain flops $plain, with scan data connected $stitched"
+puts "scan flops $scan, plain flops $plain, with scan data connected $stitched, spare flops $spare"
 if {$plain > 0} {
   fault "$plain flops are not scan flops"
 }
