@@ -370,7 +370,21 @@ set stitched 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match spare_* [$inst getName]]} {
-    incr spare [string match sg13g2_*df* $master]
+    if {[string match sg13g2_*df* $master]} {
+      incr spare
+      set enable [[$inst findITerm SCE] getNet]
+      set tied 0
+      if {$enable ne "NULL"} {
+        foreach iterm [$enable getITerms] {
+          if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster sg13g2_tielo]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        fault "spare flop [$inst getName] has its scan enable not tied low"
+      }
+    }
   } elseif {[string match sg13g2_sdf* $master]} {
     incr scan
     if {[[$inst findITerm SCD] getNet] ne "NULL"} {
