@@ -420,12 +420,12 @@ Check                  Fails when                                            Bad
                        three trees sees more than 1.2 % of 1.2 V between     7 cases (hot buffer,
                        its own supply pins at the measured power, in         split rails, missing or
                        either power-virus run                                unparsed data)
-``check-layout``       Utilization of the routed layout (cells without       ``test-check-layout``, 6
+``check-layout``       Utilization of the routed layout (cells without       ``test-check-layout``, 7
                        fill, and macros, over the core) is more than 2       cases (keep-out, layers,
                        points from 52 %, a TopMetal2 line wider than 5 um    macro orientation and
                        lies within 5 um of another over more than 50 um      overlap, pad order,
-                       (TM2.bR), a flop is left out of the chains, or a      TM2.bR)
-                       pad, macro, keep-out or layer rule of the floorplan
+                       (TM2.bR), a flop is left out of the chains, or a      TM2.bR, spare scan
+                       pad, macro, keep-out or layer rule of the floorplan   enable)
                        is broken
 =====================  ====================================================  =========================
 
@@ -503,3 +503,27 @@ register file, and the script fails if it does not.
 The bench cannot tell whether an event in the clear's own core cycle is
 counted, because section 4.1 allows either order at the pins. A register file
 that dropped that event would pass the bench and fail the proof.
+
+10. Release 1.2
+===============
+
+Release 1.2 adds spare cells to the 1.1 layout and changes no RTL, so its
+bench, coverage, mutants and equivalence reference are those of release 1.1,
+and sign-off runs the bench on its final netlist (gatesim). The spares have
+every input tied and every output open, so no run reaches them. The own
+checks of section 7 run on the 1.2 netlist and layout with the 1.0 chains,
+and one more is added.
+
+=====================  ====================================================  =========================
+Check                  Fails when                                            Bad cases
+=====================  ====================================================  =========================
+``eco-spare-distance`` A register of the core lies more than 200 um          ``test-eco-spare-distance``,
+                       (Manhattan, centre to centre) from the farthest cell  3 cases (clusters near
+                       of its nearest cluster, a spare is not dont-touch,    the east end removed,
+                       the clusters differ in size, or the layout has no     no cluster, a spare
+                       spare                                                 without dont-touch)
+=====================  ====================================================  =========================
+
+The layout check counts spare flops apart from the scan flops of the chains
+and fails on a spare flop whose scan enable is not held by a tie-low cell
+(case ``floorplan_spare_scan``).

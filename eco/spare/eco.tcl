@@ -440,6 +440,11 @@ if {$step eq "plan"} {
 global_route -start_incremental
 
 set low_master [$db findMaster sg13g2_tielo]
+set power_net  [$block findNet VDD]
+set ground_net [$block findNet VSS]
+if {$power_net eq "NULL" || $ground_net eq "NULL"} {
+  stage_fail "the start database has no VDD or VSS net"
+}
 set new_cells {}
 set tie_nets {}
 set index 0
@@ -471,9 +476,17 @@ foreach cluster $clusters {
       stage_fail "tie net [$net getName] would hold $loads inputs"
     }
 
-    # The group's cells abut from the left end of its place
+    # The group's cells abut from the left end of its place. Their supply
+    # pins are joined here, since global_connect passes over dont-touch
+    # cells.
     lassign $place x y
     foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        switch [[$iterm getMTerm] getSigType] {
+          POWER  { $iterm connect $power_net }
+          GROUND { $iterm connect $ground_net }
+        }
+      }
       $inst setOrient [dict get $row_orient $y]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
@@ -533,6 +546,14 @@ check_placement -verbose
 # ============================================================================
 
 global_connect
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] ne [expr {$type eq "POWER" ? $power_net : $ground_net}]} {
+      stage_fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on its net"
+    }
+  }
+}
 save_stage 6_final
 write_def $build_dir/6_final.def
 write_verilog $build_dir/zlin_l2vc.v
