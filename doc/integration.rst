@@ -324,13 +324,15 @@ pins in a timing report of the 1.2 netlist.
 10. Open items
 ==============
 
-The items below are open for the integration of release 1.1 (run 33, the
-ECO on the layout of release 1.0), whose sign-off findings stand in the
-sign-off pending list (release note 1.1, section 5). Setup, hold, the core
-clock's skew and insertion, pin slew and utilization are met in that run.
+The items below are open for the integration of release 1.2 (run 37, the
+spare clusters on the layout of release 1.1), whose sign-off findings stand
+in the sign-off pending list (release note 1.2, section 5). Setup, hold, the
+core clock's skew and insertion, pin slew and utilization are met in that
+run.
 
 * The 40 bidirectional pads carry 10.39 pF against their tables' 10 pF.
 * The pull-up value on the snoop responses must be confirmed against the
   other agents (section 6.1).
 * Software tells the releases apart by ``REVISION`` (interface
-  specification section 4), which reads 0 on release 1.0.
+  specification section 4), which reads 0 on release 1.0 and 0x00000101
+  on releases 1.1 and 1.2. Releases 1.1 and 1.2 behave alike at every pin.

@@ -4,6 +4,13 @@
 # ----------------------------------------------------------------------------
 # expect-text: from its nearest cluster
 
+# Spares and their tie nets are dont-touch, which odb keeps from removal.
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # Every cluster with a cell within 450 um of the east-most register goes,
 # which leaves that register beyond the limit.
 set east_x -inf
@@ -29,6 +36,7 @@ foreach inst [$block getInsts] {
 }
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_} [$inst getName] -> index] && $index in $gone} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }
