@@ -222,13 +222,26 @@ foreach number [dict keys $chain_clock] {
     fail "report has no chain $number"
   }
 }
-set missing [expr {[dict size $flops] - [dict size $placed]}]
-if {$missing} {
-  foreach name [dict keys $flops] {
-    if {![dict exists $placed $name]} {
-      fail "$missing flops of the netlist are on no chain, first $name"
-    }
+# Spare flops are in no chain by design (chip specification section 15),
+# and the layout check holds their scan enable low. Every other flop must
+# be on a chain.
+set spares 0
+set missing {}
+foreach name [dict keys $flops] {
+  if {[dict exists $placed $name]} {
+    continue
   }
+  if {[string match spare_* $name]} {
+    incr spares
+  } else {
+    lappend missing $name
+  }
+}
+if {[llength $missing] > 0} {
+  fail "[llength $missing] flops of the netlist are on no chain, first [lindex $missing 0]"
+}
+if {$spares > 0} {
+  puts "scan_shift: $spares spare flops outside the chains"
 }
 
 # ============================================================================
