@@ -521,3 +521,43 @@ DR-56  Run spi reads 0x00000101 at 0x07 on the patched RTL and both
 
 DR-42 is covered by the specification alone: no bench run resets the SPI
 domain between edges 40 and 41 of a write to ``COUNT``.
+
+The findings of the seventh review are covered by the release 1.2 runs (run
+37 and trials S1 to S6), with the results below.
+
+=====  ===============================================================
+ID     Result of its covering run
+=====  ===============================================================
+DR-57  make eco-spare-reach gives 0.853 ns for the slowest gate at 200
+       um; the distance check passes on the 1.2 layout, farthest
+       register 188.9 um (run 37)
+DR-58  Specification section 15.5 only; no fix uses a spare flop yet
+DR-59  Specification section 15.5 only
+DR-60  Specification section 15.5 only
+DR-61  Layout check counts 63 spare flops apart and fails a spare flop
+       with an open scan enable (case floorplan_spare_scan); the scan
+       shift check passes with the 8 chains and 63 spare flops outside
+       (after commit cfe4db6; it failed on them in run 37)
+DR-62  Frozen passes 8 of 8 and goals 8 of 8 with 0 cells removed while
+       2,065 fillers were replaced (run 37)
+DR-63  Frozen with ``except = ["spare_*"]``: logic and clock tree each
+       excepted the 63 flops, all other keeps clean (run 37)
+DR-64  Specification section 15.5 only
+DR-65  Sites snapped in every round; trials S4 and S5, and run 37 and
+       trial S6, gave the same DEF; the distance check measures to the
+       farthest cell and failed on five registers in trial S2
+DR-66  Layout check on the 1.2 layout: 53.8 % (run 37)
+DR-67  Specification section 15.4 and the integration notes
+DR-68  Specification sections 15.1 and 15.5; each cluster has one tie-high
+DR-69  Specification section 15.1
+DR-70  Electrical fanout and capacitance pass on every spare net (run
+       37; the open items are the pad rows)
+DR-71  Reset-x and scan shift pass on the 1.2 netlist
+DR-72  Equivalence against the 1.1 synthesis passes (run 37)
+DR-73  Specification section 15.2
+DR-74  IR 0.182 % and 0.275 %, power 144.49 and 144.21 mW as in 1.1;
+       DRC 0 (run 37)
+=====  ===============================================================
+
+DR-58 to DR-60, DR-64 and DR-73 are covered by the specification alone,
+because no metal-only fix has used a spare yet.

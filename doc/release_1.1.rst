@@ -18,16 +18,15 @@ accepted write clears them, and ``REVISION`` at 0x07 reads 0x00000101
 modes, scan chains, BIST and the castout rate are those of 1.0. No register
 was added.
 
-The release is commit 07ee495 (the commits after it change the documents,
-the run records and the pending list). Its layout is that of run 35, ``make
-signoff THREADS=8`` of that commit on the build folder of run 32, a clean
-checkout of commit 6cb580b whose 1.0 layout is byte for byte that of run
-31 (GDS MD5 ``caf7b9b460ef1f4bafa99529915d6b9d``). Every 1.0 stage of
-run 35 was up to date by its content stamp. The ECO's GDS has MD5
-``2fae8da95d215a436311547a0714a7eb``, and a second run of the same script
-(trial E6) gave it byte for byte. The ECO and its record are
-described in the run record "Release 1.1, the counter ECO on the 1.0 routed
-database".
+The release is commit 7508d61, built and judged end to end by run 36,
+``make signoff THREADS=8`` of that commit in a clean checkout with an empty
+build folder (record "Run 36, releases 1.0 and 1.1 from one clean
+checkout"). Its 1.0 GDS is byte for byte that of run 31 (MD5
+``caf7b9b460ef1f4bafa99529915d6b9d``) and its 1.1 GDS that of run 35 (MD5
+``2fae8da95d215a436311547a0714a7eb``). Commit 07ee495 and run 35, which
+first built this layout on the build folder of run 32 and needed a step by
+hand, are its history. The ECO and its record are described in the run
+record "Release 1.1, the counter ECO on the 1.0 routed database".
 
 The RTL and testbench changes are the patches ``eco/count/rtl.patch`` and
 ``eco/count/tb.patch``, applied to a copy. ``rtl/`` and ``tb/`` are those of

@@ -22,4 +22,116 @@ in no scan chain. Function, pins, pad list, clocks, modes, scan chains,
 BIST, ``REVISION`` (0x00000101) and the castout rate are those of 1.1. No
 RTL changed.
 
-RELEASE_BODY
+The release is commit COMMIT12. Its layout is that of run 37, ``make signoff
+RELEASES=1.2 THREADS=8`` of the release's script (commit 5e3d2f9) on a copy
+of run 36's build folder, in which every 1.0 and 1.1 stage was up to date by
+its content stamp. Run 36 rebuilt 1.0 and 1.1 from a clean checkout, byte for
+byte as released. The ECO is ``eco/spare/eco.tcl`` on the 1.1 final
+database, and a second run of it (trial S6) gave the same DEF and GDS (MD5
+``365782b322c131c96fd31ce450f01022``). The commits after 5e3d2f9 change the
+bad cases of the distance check and the scan shift check's handling of the
+spare flops, which run 37 showed (section 3), and the documents. The
+clusters, their places and the run are described in the run record
+"Release 1.2, spare clusters on the 1.1 routed database".
+
+2. Sign-off
+===========
+
+The sign-off command on run 37's 1.2 GDS printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zlin_l2vc-spare-workload (not signed off): 27 passed; failed: record;
+   open: routing, electrical; not applicable: lock, rebuilt, levels, faults
+
+Record failed only because ``runs/signoff.csv`` had no row for the 1.2
+configuration. RELEASE12_RECORD
+
+RELEASE12_RELEASE
+
+3. Results
+==========
+
+Every figure below is from run 37.
+
+====================================  ==========================  ==========================================
+Item                                  Limit                       Release 1.2
+====================================  ==========================  ==========================================
+Castout rate                          9 bus cycles, 0 retries     9.000, 0 retries
+Bench, gate simulations               all pass                    12 of 12 on RTL, 24 of 24 on the netlists
+Coverage, mutants                     90 %, 26/30 and 14/20       97.8 % / 97.5 %, 29/30 and 18/20
+Equivalence                           proved                      proved against the 1.1 synthesis
+Setup (func, bist)                    >= 0                        +0.082 ns slow, +2.682 typ, +3.265 fast
+Hold                                  >= 0                        +0.148 slow, +0.120 typ, +0.074 fast;
+                                                                  bus output +0.044 ns
+Clock pin slew at typical             150 ps                      143.0 ps
+Utilization                           52 % (2-point band)         53.75 %
+Static drop, workload                 1.6 % at measured power     0.182 % (144.5 mW)
+Static drop, BIST                     1.6 % at measured power     0.275 % (144.2 mW)
+DRC, LVS                              0, clean                    0, clean
+Frozen check                          pass                        8 of 8 items
+ECO goals                             record, section 3           945 added, 0 removed, moved or resized,
+                                                                  523 nets rerouted
+Spare reach                           200 um                      188.9 um (farthest register)
+====================================  ==========================  ==========================================
+
+The own checks of run 37 on the 1.2 layout are listed below. Two failed in
+run 37 and were mended after it, and their targets were run again on run
+37's build with the mended commit.
+
+=========================  ======================================================  ===========================
+Check                      Result on the 1.2 layout                                Status
+=========================  ======================================================  ===========================
+``check-layout``           53.8 % utilization, pads, macros, keep-outs, 7,187      pass
+                           scan flops in the chains, 63 spare flops, layers,
+                           TM2.bR
+``eco-spare-distance``     63 clusters, farthest register 188.9 um (limit 200)     pass
+Distance check's cases     Two cases stopped on odb's dont-touch guard before      fail in run 37; 4 of 4
+                           the check's verdict                                     after 48b6644
+``clock-tree``             Skew 0.490 / 0.344 / 0.262 ns, insertion 3.152 /        pass
+                           2.013 / 1.376 ns at slow / typical / fast, every mode
+``clock-cell-drop``        0.519 % (BIST), 0.338 % (workload) against 1.2 %        pass
+``ir-maps``                runs/ir_spare_*.png                                     pass
+``bus-transition``         Every bus pin edge in every mode and corner             pass
+``scan-shift``             Failed on the 63 spare flops, which are in no chain     fail in run 37; pass after
+                                                                                   cfe4db6 (8 chains, 63
+                                                                                   spare flops outside)
+``reset-x``                No control output unknown after reset                   pass
+=========================  ======================================================  ===========================
+
+4. Changes against 1.1
+======================
+
+* 63 clusters of 16 spare cells, 252 tie nets, and 271 1.1 nets rerouted
+  beside them by the router (27 of them clock nets). No 1.1 cell moved,
+  was resized or was removed.
+* The worst setup path (``u_req_fifo``) lost 0.016 ns to the coupling of a
+  rerouted neighbour. Hold, skew, insertion, pin slew and drop are those of
+  1.1.
+* The layout check counts spare flops apart and holds their scan enable to a
+  tie-low cell. The scan shift check counts them apart.
+
+5. Open items
+=============
+
+* Pad load: 10.39 pF on the 40 bidirectional pads and 10.25 pF on
+  ``spi_miso`` against their tables' 10 pF (pending row, as in 1.0 and 1.1).
+* Top layer (``tool:``): the 58 signal ports on the bond pads in TopMetal2
+  are counted as routing above Metal5, as in 1.0 and 1.1.
+* The kit's extra DRC tables give on the 1.2 GDS the markers of 1.0 and
+  1.1 (8,716 off-grid pin shapes inside the kit's SRAM and clamp cells,
+  1,126 Pad.fR at the bond pads). The table ``sg13g2_maximal`` (over four
+  hours) was not run on the 1.2 GDS, and on 1.1 it was stopped after 47 of
+  its 292 rules.
+* The full chain of ``make signoff`` (1.0, 1.1 and 1.2 judged in one run
+  from a clean checkout) was not run for the release commit. Run 36 judged
+  1.0 and 1.1 from a clean checkout, and run 37 judged 1.2 on its build.
+* The spare count was planned against 7,600 um2 of room, which is 0.18 of a
+  point of the core. The band's limit of 54.0 % leaves 22,270 um2, and the 63
+  clusters take 12,002 um2 (review DR-66).
+* No metal-only fix has yet used the spares, so the procedure of the chip
+  specification, section 15.5, has not been run.
+* Dynamic drop, electromigration and the I/O supply's own drop are not
+  analysed. The data macros hold no parity.
+* Mutant survivors 1 of 30 and 2 of 20, those of 1.0.
+

@@ -1211,8 +1211,9 @@ register inputs (99.5 %) have at least 0.86 ns of setup slack, and 6,775
 um, so a fix through any spare meets setup at 99.5 % of the register inputs
 up to that distance. The limit is therefore 200 um of Manhattan distance
 from the centre of every register of the core to the centre of the farthest
-cell of its nearest cluster. The clusters are planned to 170 um, which leaves
-30 um for routing detours.
+cell of its nearest cluster. Sites are planned to 170 um, and every cell of
+the nearest cluster to 190 um (section 15.3), which leaves 10 um for
+routing detours.
 
 15.3 Count and places
 ---------------------

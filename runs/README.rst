@@ -107,6 +107,12 @@ Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold
 35   commit 07ee495 on run     1.0 sign-off;     +0.098         0.000       +0.074 fast   0         0      0.814 mm2,
      32's build (release 1.1)  1.1 ECO, GDS,                                +0.148 slow                      53.5 % util.
                                sign-off run
+36   commit 7508d61, clean     1.0 and 1.1,      +0.098 (1.1)   0.000       +0.074 fast   0         0      0.814 mm2,
+     checkout (release 1.1)    GDS, sign-off,                               +0.148 slow                      53.5 % util.
+                               release runs
+37   commit 5e3d2f9 on run     1.2 spare ECO,    +0.082         0.000       +0.074 fast   0         0      0.826 mm2,
+     36's build (release 1.2)  GDS, sign-off,                               +0.148 slow                      53.8 % util.
+                               release run
 ===  ========================  ================  =============  ==========  ============  ========  =====  ==============
 
 Runs 6 to 11 continue from a placement of run 4's netlist through scan
@@ -165,6 +171,16 @@ Trials E1 to E6 of the ECO ran on run 31's database in the project's own
 build folder, and E6 gave run 35's ECO database, DEF and GDS byte for byte
 (record eco_count.rst).
 
+Run 36 is ``make signoff THREADS=8`` of commit 7508d61 in a clean checkout
+with an empty build folder: the 1.0 layout, the 1.1 ECO, both sign-off runs
+and both releases' own checks, with both GDS files byte for byte as released
+(record signoff_36.rst). Run 37 is ``make signoff RELEASES=1.2 THREADS=8``
+of commit 5e3d2f9 on a copy of run 36's build, which built the 1.2 spare ECO
+and judged 1.2 alone; its first attempt (37a) was stopped on the spares'
+unconnected supply pins. Trials S1 to S6 of the spare ECO ran on the 1.1
+database of runs 32 and 36, and S6 gave run 37's DEF and GDS byte for byte
+(record eco_spare.rst).
+
 Runs 4 and 5 are the chip at its chosen size. In run 5 the bus clock is
 +4.663 ns on every path that does not start at a bidirectional bus pin, and
 -9.136 ns on the 39 that do (record bus_inputs.rst). The spi_sck slack is
@@ -204,14 +220,17 @@ closure_24.rst            Closure runs 24 to 29, the core clock's trees
 signoff_30.rst            Clean-checkout sign-off runs 30 and 31, release 1.0
 sdc_driver_probe.rst      Bus pin edges lost in the written-back constraints (run 31)
 liberty_bidirectional.rst Timing model arcs on the bidirectional pins (run 31)
-eco_count.rst             Release 1.1, the counter ECO (trials E1 to E4, run 33)
+eco_count.rst             Release 1.1, the counter ECO (trials E1 to E6, runs 33 to 35)
+signoff_36.rst            Releases 1.0 and 1.1 from one clean checkout (run 36)
+eco_spare.rst             Release 1.2, the spare clusters (trials S1 to S6, run 37)
 ========================  ==========================================================
 
 3. Pictures
 ===========
 
 routed.png shows the routed chip of runs 29 to 32 (one GDS), eco_count_region.png
-the cells that release 1.1 adds (run 33), and congestion.png the routing
+the cells that release 1.1 adds (run 33), eco_spare_core.png the core of
+release 1.2 with its spare cells marked (run 37), and congestion.png the routing
 congestion of the first global route of run 17's placement (clock nets left
 for their trees), which had no overflow on any layer: Metal2 17.4 %, Metal3
 20.4 %, Metal4 3.9 % and Metal5 10.0 % of their capacity in use. The

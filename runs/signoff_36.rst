@@ -10,7 +10,7 @@ Run 36, releases 1.0 and 1.1 from one clean checkout
 
 Run 36 is ``make signoff THREADS=8`` of commit 7508d61 in a fresh clone of
 the repository, with ``build/`` pointing at an empty folder. It ran from
-20:12 to RUN36_END on 2026-12-26. Synthesis and the 1.0 layout to GDS took
+20:12 to 23:15 on 2026-12-26. Synthesis and the 1.0 layout to GDS took
 79 minutes (detailed route 17 minutes, the ECO and fix stages 23 minutes
 each), and the 1.1 ECO was built beside the 1.0 sign-off in 22 minutes plus
 its GDS. No step was run by hand, and no step was restarted.
@@ -50,7 +50,16 @@ Metal5 (the bond pad ports on TopMetal2) and no ``set_driving_cell`` on the
 BIST runs of both releases passed power and ir. Record passed on 1.1 against
 the row that run 35's ``--record`` run wrote.
 
-RUN36_OWN
+The own checks passed 22 of 22: the layout check and its cases, the clock
+tree, clock-cell drop, IR maps, bus pin edge, scan shift and reset-x checks
+with their bad cases on 1.0, and the layout, clock tree, clock-cell drop, IR
+map, bus pin edge, scan shift and reset-x checks, the counter proof and the
+saturation run (65,800 castouts, 65,798 offers, 118 s) on 1.1. The make
+target ended with "make signoff: done". Every figure of the 1.0 and 1.1
+sign-off runs equals that of runs 31 and 35 (setup +0.146 and +0.098 ns at
+slow, register hold +0.148 ns slow and +0.074 ns fast on both, +0.118 and
++0.120 ns typical, bus output hold +0.044 ns, IR 0.275 % BIST and 0.182 %
+workload on 1.1).
 
 3. Release bars
 ===============
@@ -82,7 +91,15 @@ Pad.fR_M3 to TM1       bond pads                            312     312
 Pad.fR_TM2             bond pads                            108     108
 =====================  ===================================  ======  ======
 
-RUN36_MAXIMAL
+The table ``sg13g2_maximal`` did not finish on the 1.1 GDS. It ran from
+20:13 with four threads and was stopped at 22:18 by the memory guard kept
+beside it (the machine's free memory fell to 7 GB while sign-off runs of
+1.1 and of the first 1.2 attempt ran beside it, with the deck at 9.4 GB),
+after 47 of its 292 rules. Those 47 gave no marker, as on 1.0. The two
+rules that marked the 1.0 GDS (Pad.kR, 576, and Pad.d1R, 4, in the bond pad
+cells of the installed flow's platform) come later in the deck and were not
+reached. A full run takes about 4.4 hours (15,815 s on 1.0) and was not
+repeated; the table stays open for 1.1.
 
 Every marker is on a shape of the kit's own cells (SRAM and clamp pin
 shapes off the 5 nm grid) or on a recommended rule (name ending in R) at

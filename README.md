@@ -22,15 +22,63 @@ The table gives each target against the measured result of release 1.2
 release 1.1 (run 36, commit 7508d61, a clean checkout that rebuilt 1.0 and
 1.1).
 
-README_TABLE
+| Target | Limit | Release 1.2 (run 37) | Release 1.1 (run 36) |
+|---|---|---|---|
+| Castout rate without retry | 9 bus cycles, 0 retries | 9.000, 0 retries | 9.000, 0 retries |
+| Bench runs on RTL, synthesized and final netlists | all pass | 12 of 12 on each (1.1 bench) | 12 of 12 on each (patched bench) |
+| BIST on the final netlist, planted faults | pass, each in its own macro | pass, 5 of 5 | pass, 5 of 5 |
+| Coverage, mutants caught | 90 %; 26 of 30, 14 of 20 | 97.8 % / 97.5 %; 29 of 30, 18 of 20 | 97.8 % / 97.5 %; 29 of 30, 18 of 20 |
+| Equivalence, final against synthesized | proved | proved against the 1.1 synthesis (7,187 registers) | proved against the patched synthesis |
+| Setup, func and bist | >= 0 | +0.082 ns slow, +2.682 typ, +3.265 fast | +0.098, +2.683, +3.266 ns |
+| Hold, every mode | >= 0 at every corner | +0.148 ns slow, +0.120 typ, +0.074 fast (registers); bus output +0.044 ns | the same |
+| Core clock skew and insertion | 0.6 ns, 3.5 ns | 0.490 ns, 3.152 ns slow (own `clock-tree`) | 0.490 ns, 3.152 ns |
+| Static IR drop at 1.25 x power-virus power | 2 % per rail (1.6 % measured) | 0.275 % (BIST, 144.2 mW), 0.182 % (workload, 144.5 mW) | the same |
+| Drop at clock buffers and gates | 1.2 % measured | 0.519 % (BIST), 0.338 % (workload) | 0.519 %, 0.338 % |
+| Utilization | 52 % (2-point band) | 53.75 % (cells 0.826 mm2) | 53.46 % |
+| Spare clusters | every register within 200 um (specification 15.2) | 63 clusters, farthest register 188.9 um | none |
+| Cells and nets changed by the ECO | release's own goals | 945 added (goal 1,008), 0 removed, moved or resized, 523 nets rerouted (756) | 484 added, 91 removed, 1,073 rerouted |
+| DRC without waiver, LVS | 0, clean | 0 markers, clean | 0 markers, clean |
+| Scan shift through all 8 chains, reset-x | pass | pass, pass (1.0 chains, 63 spare flops outside) | pass, pass |
+| SIGNOFF PASS on the final GDS | PASS | RUN37_VERDICT | SIGNOFF OPEN, open only on the two 1.0 rows; `--release`: RUN36_RELEASE11 |
 
 ## Status
 
-README_STATUS
+Release 1.2 is commit COMMIT12: 63 clusters of spare cells added by
+`eco/spare/` to the 1.1 layout, for later fixes in the metal and via masks
+alone (`doc/specification.rst` section 15). Its layout is run 37, `make
+signoff RELEASES=1.2` on a copy of run 36's build; a second run of the ECO
+gave the same GDS. Release 1.1 is commit 7508d61, rebuilt and judged with
+release 1.0 from a clean checkout by run 36, which gave both GDS files byte
+for byte as released (1.0 `caf7b9b4...`, 1.1 `2fae8da9...`). No release is
+signed off by the command: only SIGNOFF PASS is, and each gives SIGNOFF OPEN
+on its listed rows and FAIL under `--release`. The verdicts as printed are
+in `doc/release_1.2.rst`, `doc/release_1.1.rst` and `runs/signoff_36.rst`;
+the history of each release is in `runs/`.
 
 ## Open items
 
-README_OPEN
+Each item stands in `signoff/pending` with its figure and cause.
+
+- **Pad load** (every release): 10.39 pF on the 40 bidirectional pads and
+  10.25 pF on `spi_miso` against their tables' 10 pF (runs/pad_load.rst).
+- **Top layer** (`tool:`, every release): the check counts the 58 signal
+  ports on the bond pads in TopMetal2 as routing above Metal5; the layer
+  rule of `make check-layout` stands in.
+- **Driver of the bidirectional bus pins** (`tool:`, release 1.0 only):
+  `write_sdc` drops an input transition whose four values all differ
+  (runs/sdc_driver_probe.rst), so the check reads no pin edge. The own check
+  `make bus-transition` stands in. Releases 1.1 and 1.2 bound each limit by
+  one value and pass the item.
+
+Not in the pending list: the kit's extra DRC rules (off-grid Metal1 pin
+shapes inside the kit's macro and clamp cells and Pad.fR at the bond pads,
+the same on every release; the table `sg13g2_maximal` finished only on the
+1.0 GDS, was stopped after 47 of 292 rules on 1.1 and was not run on 1.2),
+the full `make signoff` chain of 1.0, 1.1 and 1.2 in one clean run (not run
+for the 1.2 commit), the metal-only procedure that uses the spares (not yet
+run), dynamic drop, electromigration and the I/O supply's own drop (not
+analysed), no parity inside the data macros, and mutant survivors 1 of 30
+and 2 of 20 (doc/verification.rst).
 
 ## Use
 
@@ -41,7 +89,7 @@ kit in `$PDK_ROOT`. `rumur` (Debian) is needed only for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: 1.0 bench, coverage and mutants, 1.1 bench, saturation run and proof, flow through global placement, floorplan check and early sign-off checks |
+| `make ci` | The test command: 1.0 bench, coverage and mutants, 1.1 bench (also that of 1.2, which has no RTL change), saturation run and proof, flow through global placement, floorplan check and early sign-off checks |
 | `make signoff` | From a clean checkout: the 1.0 layout to GDS, the 1.1 ECO on it and the 1.2 spare ECO on that, the sign-off command on each release and both power-virus workloads, and the own checks of each layout (about 4 hours); `RELEASES=1.2` builds all and judges 1.2 alone |
 | `make bench` | `signoff run signoff/zlin_l2vc.toml --only lock,design,bench` (release 1.0) |
 | `make eco-count-bench` | The same for release 1.1, on the patched copy in `build/eco_count/src` |
