@@ -20,7 +20,7 @@ Document                                                Content
 ======================================================  ====================================================
 `Zlin-L2VC chip specification <specification.rst>`_     Units, tag pipeline, ordering rules, memories,
                                                         clocks, resets, timing budgets, floorplan, power
-                                                        grid, clock trees, test and size
+                                                        grid, clock trees, test, size and spare cells
 `Zlin-L2VC interface specification <interface.rst>`_    Behaviour at the pins and registers
 `Zlin-L2VC microarchitecture <microarchitecture.rst>`_  Modules, crossings and internal messages
 `Zlin-L2VC integration notes <integration.rst>`_        Pad list, supplies, clocks, resets, board
@@ -33,4 +33,6 @@ Document                                                Content
 `Zlin-L2VC release 1.0 <release_1.0.rst>`_              Release commit, runs, results and open items
 `Zlin-L2VC release 1.1 <release_1.1.rst>`_              The counter ECO: commit, runs, results and open
                                                         items
+`Zlin-L2VC release 1.2 <release_1.2.rst>`_              The spare clusters: commit, runs, results and
+                                                        open items
 ======================================================  ====================================================

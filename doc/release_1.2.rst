@@ -22,15 +22,17 @@ in no scan chain. Function, pins, pad list, clocks, modes, scan chains,
 BIST, ``REVISION`` (0x00000101) and the castout rate are those of 1.1. No
 RTL changed.
 
-The release is commit COMMIT12. Its layout is that of run 37, ``make signoff
+The release is commit cfe4db6. Its layout is that of run 37, ``make signoff
 RELEASES=1.2 THREADS=8`` of the release's script (commit 5e3d2f9) on a copy
 of run 36's build folder, in which every 1.0 and 1.1 stage was up to date by
 its content stamp. Run 36 rebuilt 1.0 and 1.1 from a clean checkout, byte for
 byte as released. The ECO is ``eco/spare/eco.tcl`` on the 1.1 final
 database, and a second run of it (trial S6) gave the same DEF and GDS (MD5
-``365782b322c131c96fd31ce450f01022``). The commits after 5e3d2f9 change the
-bad cases of the distance check and the scan shift check's handling of the
-spare flops, which run 37 showed (section 3), and the documents. The
+``365782b322c131c96fd31ce450f01022``). Commits 48b6644 and cfe4db6 after it
+change only the bad cases of the distance check and the scan shift check's
+handling of the spare flops, which run 37 showed (section 3), so the layout
+and every sign-off input are the same. The commits after cfe4db6 change the
+documents and the run records. The
 clusters, their places and the run are described in the run record
 "Release 1.2, spare clusters on the 1.1 routed database".
 
@@ -45,7 +47,16 @@ The sign-off command on run 37's 1.2 GDS printed:
    open: routing, electrical; not applicable: lock, rebuilt, levels, faults
 
 Record failed only because ``runs/signoff.csv`` had no row for the 1.2
-configuration. RELEASE12_RECORD
+configuration. A full ``signoff run signoff/zlin_l2vc-spare.toml --record`` on run 37's
+build then wrote the 1.2 rows of ``runs/signoff.csv`` and printed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN zlin_l2vc-spare-workload (not signed off): 27 passed; open: routing, electrical;
+   not applicable: lock, rebuilt, levels, faults, record
+
+Its first attempt was ended by the machine's out-of-memory killer while
+other runs shared the machine, and was started again.
 
 RELEASE12_RELEASE
 

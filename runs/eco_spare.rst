@@ -142,12 +142,24 @@ The sign-off command on the 1.2 GDS printed:
    open: routing, electrical; not applicable: lock, rebuilt, levels, faults
 
 Record failed because ``runs/signoff.csv`` had no row for the 1.2
-configuration. RUN37_RECORD Routing and electrical are open on the rows
-that 1.0 also has (top layer, pad load). The frozen check passed 8 of 8
+configuration, and the rows were then written (below). Routing and
+electrical are open on the rows that 1.0 also has (top layer, pad load).
+The frozen check passed 8 of 8
 items with ``except = ["spare_*"]``, which logic and the clock tree need for
 the 63 added flops. Equivalence against the 1.1 synthesis, crossings (17 of
 17), the bench on both netlists (gatesim 24 of 24), DRC (0), LVS, grid and
 the goals passed.
+
+A full ``signoff run signoff/zlin_l2vc-spare.toml --record`` on run 37's
+build then wrote the 1.2 rows of ``runs/signoff.csv`` and printed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN zlin_l2vc-spare-workload (not signed off): 27 passed; open: routing, electrical;
+   not applicable: lock, rebuilt, levels, faults, record
+
+Its first attempt was ended by the machine's out-of-memory killer while
+other runs shared the machine, and was started again.
 
 ====================  ======  ========  ====================================
 Goal                  Limit   Run 37    Derivation

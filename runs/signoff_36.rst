@@ -64,7 +64,23 @@ workload on 1.1).
 3. Release bars
 ===============
 
-RUN36_RELEASE
+``signoff run ... --release`` was run on run 36's build for both
+configurations, each in a folder of its own (``-j 4``), after ``make
+signoff`` had ended. The verdicts as printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zlin_l2vc-workload (not signed off): 26 passed; failed: routing, electrical, sdc;
+   not applicable: lock, frozen, rebuilt, levels, faults
+
+   SIGNOFF FAIL zlin_l2vc-count-workload (not signed off): 28 passed; failed: routing, electrical;
+   not applicable: lock, rebuilt, levels, faults
+
+The release bars take no pending row as open, so the checks that are open
+in the runs above fail here, each only on its listed item. On 1.1 goals and
+record now pass, where run 35's release run had failed them (the stale
+row and the missing csv row, both mended before run 36). Neither release is
+signed off by the command.
 
 4. The kit's extra DRC rules on the 1.1 GDS
 ===========================================
