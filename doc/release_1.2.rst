@@ -58,7 +58,20 @@ build then wrote the 1.2 rows of ``runs/signoff.csv`` and printed:
 Its first attempt was ended by the machine's out-of-memory killer while
 other runs shared the machine, and was started again.
 
-RELEASE12_RELEASE
+The release bars were read on run 37's build with ``signoff run
+signoff/zlin_l2vc-spare.toml --release`` (``-j 4``), started while the
+``--record`` run was still going. Its record check came after the rows
+were written and passed. It printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zlin_l2vc-spare-workload (not signed off): 28 passed; failed: routing, electrical;
+   not applicable: lock, rebuilt, levels, faults
+
+Routing and electrical fail only on the top-layer and pad-load rows, which
+the release bars do not accept as open, as for 1.0 and 1.1. Frozen, goals,
+record and every other check passed. Release 1.2 is therefore not signed
+off by the command.
 
 3. Results
 ==========

@@ -159,7 +159,17 @@ build then wrote the 1.2 rows of ``runs/signoff.csv`` and printed:
    not applicable: lock, rebuilt, levels, faults, record
 
 Its first attempt was ended by the machine's out-of-memory killer while
-other runs shared the machine, and was started again.
+other runs shared the machine, and was started again. The release bars, read on the
+same build in a run started before the ``--record`` run ended (its record
+check came after the rows were written), printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zlin_l2vc-spare-workload (not signed off): 28 passed; failed: routing, electrical;
+   not applicable: lock, rebuilt, levels, faults
+
+Both fail only on the 1.0 rows, which the release bars do not accept as
+open.
 
 ====================  ======  ========  ====================================
 Goal                  Limit   Run 37    Derivation

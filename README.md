@@ -39,7 +39,7 @@ release 1.1 (run 36, commit 7508d61, a clean checkout that rebuilt 1.0 and
 | Cells and nets changed by the ECO | release's own goals | 945 added (goal 1,008), 0 removed, moved or resized, 523 nets rerouted (756) | 484 added, 91 removed, 1,073 rerouted |
 | DRC without waiver, LVS | 0, clean | 0 markers, clean | 0 markers, clean |
 | Scan shift through all 8 chains, reset-x | pass | pass, pass (1.0 chains, 63 spare flops outside) | pass, pass |
-| SIGNOFF PASS on the final GDS | PASS | RUN37_VERDICT | SIGNOFF OPEN, open only on the two 1.0 rows; `--release`: FAIL on those two rows (run 36) |
+| SIGNOFF PASS on the final GDS | PASS | SIGNOFF OPEN, open only on the two 1.0 rows (pad load, top layer), after the `--record` run; `--release`: FAIL on those two rows | SIGNOFF OPEN, open only on the two 1.0 rows; `--release`: FAIL on those two rows (run 36) |
 
 ## Status
 
