@@ -18,7 +18,7 @@ under the north pads. Release 1.1 adds 500 cells to it
 cells (runs/eco_spare_core.png).*
 
 The table gives each target against the measured result of release 1.2
-(run 37, commit 5e3d2f9, the spare clusters on the 1.1 layout) and of
+(commit cfe4db6, the spare clusters on the 1.1 layout, built by run 37) and of
 release 1.1 (run 36, commit 7508d61, a clean checkout that rebuilt 1.0 and
 1.1).
 
