@@ -19,7 +19,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 .PHONY: ci model bench early all synth floorplan 2_1_floorplan pads macros scan pdn place congestion picture \
         stitch cts groute route eco fix finish check-floorplan test-check-floorplan check-layout test-check-layout \
         clock-tree test-clock-tree bus-transition test-bus-transition worst-paths scan-shift test-scan-shift signoff gds picture-final reset-x reset-x-synth test-reset-x ir ir-maps ir-report clock-cell-drop test-clock-cell-drop ci-flow clean-pnr \
-        views test-views pad-list
+        views test-views pad-list strict-antenna test-strict-antenna
 
 all: place check-floorplan
 
@@ -319,6 +319,17 @@ RUN ?=
 
 pad-list:
 	RUN=$(RUN) $(OPENROAD) scripts/pad_list.tcl
+
+# The kit's antenna deck with only real diodes as protection, on one GDS
+# (about 35 minutes at four threads), and its bad and good cases
+STRICT_GDS ?= build/eco_spare/pnr/zlin_l2vc.gds
+STRICT_OUT ?= build/strict_antenna
+
+strict-antenna:
+	bash scripts/strict_antenna.sh $(STRICT_GDS) $(STRICT_OUT) 4
+
+test-strict-antenna:
+	bash scripts/test_strict_antenna.sh $(STRICT_OUT)/cases
 
 # ----------------------------------------------------------------------------
 # Release 1.1
