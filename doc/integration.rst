@@ -324,13 +324,19 @@ pins in a timing report of the 1.2 netlist.
 10. Open items
 ==============
 
-The items below are open for the integration of release 1.2 (run 37, the
-spare clusters on the layout of release 1.1), whose sign-off findings stand
+The items below are open for the integration of release 1.2 (runs 37 and
+38, the spare clusters on the layout of release 1.1), whose sign-off findings stand
 in the sign-off pending list (release note 1.2, section 5). Setup, hold, the
-core clock's skew and insertion, pin slew and utilization are met in that
-run.
+core clock's skew and insertion, pin slew and utilization are met in both
+runs.
 
 * The 40 bidirectional pads carry 10.39 pF against their tables' 10 pF.
+* The kit's table ``sg13g2_maximal`` has finished on the 1.0 GDS only
+  (recommended-rule markers at the bond pads); on 1.1 and 1.2 it was
+  stopped after three hours at 16 to 17 GB of memory.
+* With only real diodes counted as protection, the kit's antenna deck marks
+  one net (``net23478``, ratio 200.29 against 200) on every release; the
+  kit's own deck passes it (record of run 38, section 5).
 * The pull-up value on the snoop responses must be confirmed against the
   other agents (section 6.1).
 * Software tells the releases apart by ``REVISION`` (interface

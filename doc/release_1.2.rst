@@ -22,51 +22,51 @@ in no scan chain. Function, pins, pad list, clocks, modes, scan chains,
 BIST, ``REVISION`` (0x00000101) and the castout rate are those of 1.1. No
 RTL changed.
 
-The release is commit cfe4db6. Its layout is that of run 37, ``make signoff
-RELEASES=1.2 THREADS=8`` of the release's script (commit 5e3d2f9) on a copy
-of run 36's build folder, in which every 1.0 and 1.1 stage was up to date by
-its content stamp. Run 36 rebuilt 1.0 and 1.1 from a clean checkout, byte for
-byte as released. The ECO is ``eco/spare/eco.tcl`` on the 1.1 final
-database, and a second run of it (trial S6) gave the same DEF and GDS (MD5
-``365782b322c131c96fd31ce450f01022``). Commits 48b6644 and cfe4db6 after it
-change only the bad cases of the distance check and the scan shift check's
-handling of the spare flops, which run 37 showed (section 3), so the layout
-and every sign-off input are the same. The commits after cfe4db6 change the
-documents and the run records. The
-clusters, their places and the run are described in the run record
-"Release 1.2, spare clusters on the 1.1 routed database".
+The release is commit cfe4db6. Its layout was first made by run 37, ``make
+signoff RELEASES=1.2 THREADS=8`` of the release's script (commit 5e3d2f9) on
+a copy of run 36's build folder. Run 38, ``make signoff THREADS=8`` of
+commit 4222049 in a clean checkout with an empty build folder, then rebuilt
+1.0, 1.1 and 1.2 in that order and judged each, with no step by hand: the
+three GDS files are byte for byte those of runs 31, 35 and 37 (1.2 MD5
+``365782b322c131c96fd31ce450f01022``). Commit 4222049 differs from
+cfe4db6 only in documents and run records. The ECO is ``eco/spare/eco.tcl``
+on the 1.1 final database, and a second run of it (trial S6) gave the same
+DEF and GDS. Commits 48b6644 and cfe4db6 after 5e3d2f9 change only the bad
+cases of the distance check and the scan shift check's handling of the
+spare flops, which run 37 showed (section 3), so the layout and every
+sign-off input are the same. The clusters, their places and the run are
+described in the run record "Release 1.2, spare clusters on the 1.1 routed
+database", and run 38 in "Run 38, releases 1.0, 1.1 and 1.2 from one clean
+checkout".
 
 2. Sign-off
 ===========
 
-The sign-off command on run 37's 1.2 GDS printed:
+The sign-off command on the 1.2 GDS in run 38 (the clean checkout) printed:
 
 .. code-block:: text
 
-   SIGNOFF FAIL zlin_l2vc-spare-workload (not signed off): 27 passed; failed: record;
-   open: routing, electrical; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN zlin_l2vc-spare-workload (not signed off): 28 passed; open: routing, electrical;
+   not applicable: lock, rebuilt, levels, faults
 
-Record failed only because ``runs/signoff.csv`` had no row for the 1.2
-configuration. A full ``signoff run signoff/zlin_l2vc-spare.toml --record`` on run 37's
-build then wrote the 1.2 rows of ``runs/signoff.csv`` and printed:
-
-.. code-block:: text
-
-   SIGNOFF OPEN zlin_l2vc-spare-workload (not signed off): 27 passed; open: routing, electrical;
-   not applicable: lock, rebuilt, levels, faults, record
-
-Its first attempt was ended by the machine's out-of-memory killer while
-other runs shared the machine, and was started again.
-
-The release bars were read on run 37's build with ``signoff run
-signoff/zlin_l2vc-spare.toml --release`` (``-j 4``), started while the
-``--record`` run was still going. Its record check came after the rows
-were written and passed. It printed:
+and ``signoff run signoff/zlin_l2vc-spare.toml --release`` on run 38's
+build (``-j 4``) printed:
 
 .. code-block:: text
 
    SIGNOFF FAIL zlin_l2vc-spare-workload (not signed off): 28 passed; failed: routing, electrical;
    not applicable: lock, rebuilt, levels, faults
+
+In run 37 the command had printed "SIGNOFF FAIL zlin_l2vc-spare-workload
+(not signed off): 27 passed; failed: record; open: routing, electrical;
+not applicable: lock, rebuilt, levels, faults", since ``runs/signoff.csv``
+had no row for the 1.2 configuration yet. A full ``signoff run
+signoff/zlin_l2vc-spare.toml --record`` on run 37's build then wrote the 1.2
+rows (its first attempt was ended by the machine's out-of-memory killer
+while other runs shared the machine, and was started again) and printed
+"SIGNOFF OPEN ... 27 passed; open: routing, electrical; not applicable:
+lock, rebuilt, levels, faults, record". The ``--release`` run on run 37's
+build printed the same line as on run 38's.
 
 Routing and electrical fail only on the top-layer and pad-load rows, which
 the release bars do not accept as open, as for 1.0 and 1.1. Frozen, goals,
@@ -76,7 +76,7 @@ off by the command.
 3. Results
 ==========
 
-Every figure below is from run 37.
+Every figure below is from run 37, and run 38 gave each again.
 
 ====================================  ==========================  ==========================================
 Item                                  Limit                       Release 1.2
@@ -144,17 +144,23 @@ Distance check's cases     Two cases stopped on odb's dont-touch guard before   
   are counted as routing above Metal5, as in 1.0 and 1.1.
 * The kit's extra DRC tables give on the 1.2 GDS the markers of 1.0 and
   1.1 (8,716 off-grid pin shapes inside the kit's SRAM and clamp cells,
-  1,126 Pad.fR at the bond pads). The table ``sg13g2_maximal`` (over four
-  hours) was not run on the 1.2 GDS, and on 1.1 it was stopped after 47 of
-  its 292 rules.
-* The full chain of ``make signoff`` (1.0, 1.1 and 1.2 judged in one run
-  from a clean checkout) was not run for the release commit. Run 36 judged
-  1.0 and 1.1 from a clean checkout, and run 37 judged 1.2 on its build.
+  1,126 Pad.fR at the bond pads). The table ``sg13g2_maximal`` did not
+  finish on the 1.1 or the 1.2 GDS: run beside run 38, the two decks grew
+  to 15.9 and 17.0 GB and were stopped after three hours to keep the sign-off
+  run alive (record of run 38, section 4). It finished only on 1.0.
+* The kit's antenna deck with only real diodes as protection (``make
+  strict-antenna``) marks one net of every release, ``net23478``, at a
+  cumulative ratio of 200.29 against 200: a buffer input that carries about
+  180 um of Metal3 before Metal4 joins it to its driver (record of run 38,
+  section 5). The kit's own deck and the sign-off run pass it.
 * The spare count was planned against 7,600 um2 of room, which is 0.18 of a
   point of the core. The band's limit of 54.0 % leaves 22,270 um2, and the 63
   clusters take 12,002 um2 (review DR-66).
 * No metal-only fix has yet used the spares, so the procedure of the chip
   specification, section 15.5, has not been run.
+* The router of the spare ECO moved 271 1.1 nets (27 of them clock nets)
+  beside the 252 tie nets. Holding every other net as fixed special wiring
+  in a scratch session, and routing the tie nets alone, was not tried.
 * Dynamic drop, electromigration and the I/O supply's own drop are not
   analysed. The data macros hold no parity.
 * Mutant survivors 1 of 30 and 2 of 20, those of 1.0.

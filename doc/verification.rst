@@ -514,15 +514,15 @@ every input tied and every output open, so no run reaches them. The own
 checks of section 7 run on the 1.2 netlist and layout with the 1.0 chains,
 and one more is added.
 
-=====================  ====================================================  =========================
-Check                  Fails when                                            Bad cases
-=====================  ====================================================  =========================
-``eco-spare-distance`` A register of the core lies more than 200 um          ``test-eco-spare-distance``,
-                       (Manhattan, centre to centre) from the farthest cell  3 cases (clusters near
-                       of its nearest cluster, a spare is not dont-touch,    the east end removed,
-                       the clusters differ in size, or the layout has no     no cluster, a spare
-                       spare                                                 without dont-touch)
-=====================  ====================================================  =========================
+========================  ====================================================  ============================
+Check                     Fails when                                            Bad cases
+========================  ====================================================  ============================
+``eco-spare-distance``    A register of the core lies more than 200 um          ``test-eco-spare-distance``,
+                          (Manhattan, centre to centre) from the farthest cell  3 cases (clusters near
+                          of its nearest cluster, a spare is not dont-touch,    the east end removed,
+                          the clusters differ in size, or the layout has no     no cluster, a spare
+                          spare                                                 without dont-touch)
+========================  ====================================================  ============================
 
 The layout check counts spare flops apart from the scan flops of the chains
 and fails on a spare flop whose scan enable is not held by a tie-low cell

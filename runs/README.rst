@@ -24,96 +24,101 @@ Each row below is one run of the flow. Up to run 5, timing is at the slow
 corner with ideal clocks and the func mode's SDC, and hold is not repaired
 before the clock tree. DRC is the router's own count of markers.
 
-===  ========================  ================  =============  ==========  ============  ========  =====  ==============
-Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold WNS      Overflow  DRC    Cell area
-===  ========================  ================  =============  ==========  ============  ========  =====  ==============
-1    private, pads and macros  placement         not the chip   --          --            --        --     --
-2    full chip                 placement         -0.938         -4.345      not run       not run   --     50.1 % util.
-3    full chip                 global route      +0.069         0.000       -0.52 (342)   0         --     0.651 mm2,
-                                                 (-0.233 GR)                                                50.1 % util.
-4    SNARF_DEPTH 7, 99e86e7    placement         +0.042         0.000       not read      not run   --     0.685 mm2,
-                                                                                                            50.4 % util.
-5    3094f93                   placement         +0.028         0.000       not read      not run   --     0.685 mm2,
-                                                                                                            50.3 % util.
-6    as run 4                  clock tree,       not read       --          not read      not run   --     --
+===  ========================  ================  =============  ==========  ============  ========  ========  ==============
+Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold WNS      Overflow  DRC       Cell area
+===  ========================  ================  =============  ==========  ============  ========  ========  ==============
+1    private, pads and macros  placement         not the chip   --          --            --        --        --
+2    full chip                 placement         -0.938         -4.345      not run       not run   --        50.1 % util.
+3    full chip                 global route      +0.069         0.000       -0.52 (342)   0         --        0.651 mm2,
+                                                 (-0.233 GR)                                                   50.1 % util.
+4    SNARF_DEPTH 7, 99e86e7    placement         +0.042         0.000       not read      not run   --        0.685 mm2,
+                                                                                                               50.4 % util.
+5    3094f93                   placement         +0.028         0.000       not read      not run   --        0.685 mm2,
+                                                                                                               50.3 % util.
+6    as run 4                  clock tree,       not read       --          not read      not run   --        --
                                stopped
-7    as run 4                  global route      -0.977         -84.332     -0.055 fast   0         --     0.793 mm2
+7    as run 4                  global route      -0.977         -84.332     -0.055 fast   0         --        0.793 mm2
                                                                             (13)
-8    as run 4                  global route      -0.884         -79.618     -0.054 fast   0         --     0.792 mm2
+8    as run 4                  global route      -0.884         -79.618     -0.054 fast   0         --        0.792 mm2
                                                                             (9)
-9    as run 4                  global route      +0.012         0.000       -0.140 fast   0         --     0.792 mm2
+9    as run 4                  global route      +0.012         0.000       -0.140 fast   0         --        0.792 mm2
                                                                             (12)
-10   as run 4                  detailed route,   --             --          --            0         0      0.792 mm2
+10   as run 4                  detailed route,   --             --          --            0         0         0.792 mm2
                                stopped at
                                antennas
-11   as run 4                  detailed route    +0.470         0.000       -0.483 fast   0         0      0.792 mm2
+11   as run 4                  detailed route    +0.470         0.000       -0.483 fast   0         0         0.792 mm2
                                                  (extracted)                (584),
                                                                             -1.139 slow
                                                                             (563)
-12   3094f93, flow 9b1a71e     detailed route    -0.840         -17.894     -0.187 fast   0         0      0.789 mm2
+12   3094f93, flow 9b1a71e     detailed route    -0.840         -17.894     -0.187 fast   0         0         0.789 mm2
                                                  (SPEF)                     (39)
-13   as run 12, gate groups    detailed route    -1.773         -46.678     -0.160 fast   0         0      0.830 mm2
+13   as run 12, gate groups    detailed route    -1.773         -46.678     -0.160 fast   0         0         0.830 mm2
      by span                                     (SPEF)                     (38)
-14   as run 11                 ECO, stopped      --             --          --            --        --     --
+14   as run 11                 ECO, stopped      --             --          --            --        --        --
                                                  (DRT-1010)
-15   runs 12 and 13            ECO, stopped      --             --          --            0         322k,  --
+15   runs 12 and 13            ECO, stopped      --             --          --            0         322k,     --
                                                  (shorts)                                           402k
-16   as run 13                 ECO with          -3.014         -22.184     -0.334 fast   0         0      0.853 mm2
+16   as run 13                 ECO with          -3.014         -22.184     -0.334 fast   0         0         0.853 mm2
                                balancing,                                   (41)
                                routed again
-17   3094f93, flow 7f696d2,    ECO, GDS,         -2.944         -20.426     +0.051 fast   0         0      0.833 mm2,
-     clean checkout            sign-off run                                 +0.146 slow                      53.9 % util.
-18   run 17's routed           ECO with kept     -0.254         -1.705      +0.058 fast   0         0      0.860 mm2,
-     database, flow 14451da    guides                                       (bus +0.074)                     54.6 % util.
-19   3094f93, commit bc8612e,  ECO, GDS,         -1.184         -3.297      -0.008 fast   0         0      0.861 mm2,
-     clean clone               sign-off run                                 (1), -0.005                      54.6 % util.
+17   3094f93, flow 7f696d2,    ECO, GDS,         -2.944         -20.426     +0.051 fast   0         0         0.833 mm2,
+     clean checkout            sign-off run                                 +0.146 slow                         53.9 % util.
+18   run 17's routed           ECO with kept     -0.254         -1.705      +0.058 fast   0         0         0.860 mm2,
+     database, flow 14451da    guides                                       (bus +0.074)                        54.6 % util.
+19   3094f93, commit bc8612e,  ECO, GDS,         -1.184         -3.297      -0.008 fast   0         0         0.861 mm2,
+     clean clone               sign-off run                                 (1), -0.005                         54.6 % util.
                                                                             slow (1)
-20   read word register,       global route,     -0.764         -24.066     +0.022 fast   14        --     0.855 mm2
+20   read word register,       global route,     -0.764         -24.066     +0.022 fast   14        --        0.855 mm2
      commit f8ed456, clean     stopped           (tree step)
      clone                     (GRT-0116)
-21   two read word registers,  ECO, GDS,         -0.247         -0.801      -0.079 fast   0         0      0.879 mm2,
-     commit 10b8dcd, clean     sign-off run                                 (14)                             die 1,653 um
-     clone                                                                                                   high
-22   commit 5db0404, clean     ECO, stopped      +0.034         0.000       -0.081 fast   --        --     --
+21   two read word registers,  ECO, GDS,         -0.247         -0.801      -0.079 fast   0         0         0.879 mm2,
+     commit 10b8dcd, clean     sign-off run                                 (14)                                die 1,653 um
+     clone                                                                                                      high
+22   commit 5db0404, clean     ECO, stopped      +0.034         0.000       -0.081 fast   --        --        --
      clone                     (die outline)     (tree step)                bus (4)
-23   commit 0113675, clean     fix stage, GDS,   -0.141         -1.900      +0.057 fast   0         0      0.868 mm2,
-     clone                     sign-off run                                 +0.072 slow                      54.8 % util.
-24   region trees, Metal4-5    detailed route    +0.001         0.000       -0.312 fast   0         --     0.799 mm2
+23   commit 0113675, clean     fix stage, GDS,   -0.141         -1.900      +0.057 fast   0         0         0.868 mm2,
+     clone                     sign-off run                                 +0.072 slow                         54.8 % util.
+24   region trees, Metal4-5    detailed route    +0.001         0.000       -0.312 fast   0         --        0.799 mm2
      inner nets, leaf                            (SPEF)                     bus (38)
      balancing
-24b  run 24's placement,       fix stage         +0.158         0.000       +0.032 fast   0         0      0.793 mm2
+24b  run 24's placement,       fix stage         +0.158         0.000       +0.032 fast   0         0         0.793 mm2
      subtree balancing                           (fix stage)
-25   as 24b, 90 um gaps        global route,     +0.198         0.000       not read      0         --     0.768 mm2
+25   as 24b, 90 um gaps        global route,     +0.198         0.000       not read      0         --        0.768 mm2
                                stopped           (GR)
-26   gap buffer, commit        fix stage, GDS,   +0.208         0.000       -0.044 fast   0         0      0.792 mm2
+26   gap buffer, commit        fix stage, GDS,   +0.208         0.000       -0.044 fast   0         0         0.792 mm2
      430babe                   sign-off run                                 (1)
-27   run 26's ECO, hold        fix stage, GDS,   +0.295         0.000       -0.048 fast   0         0      0.793 mm2,
-     margin 0.10, 7ba5108      sign-off run                                 (1)                              53.0 % util.
-28   run 27's ECO, scan data   fix stage,        +0.265         0.000       -0.006 fast   0         --     0.806 mm2
+27   run 26's ECO, hold        fix stage, GDS,   +0.295         0.000       -0.048 fast   0         0         0.793 mm2,
+     margin 0.10, 7ba5108      sign-off run                                 (1)                                 53.0 % util.
+28   run 27's ECO, scan data   fix stage,        +0.265         0.000       -0.006 fast   0         --        0.806 mm2
      delay cells, d388192      stopped           (fix stage)                (1)
-29   run 27's ECO, commit      fix stage, GDS,   +0.146         0.000       +0.074 fast   0         0      0.809 mm2,
-     2c85c93                   sign-off run                                 +0.148 slow                      53.3 % util.
-30   commit 6e5f602, clean     fix stage, GDS,   +0.146         0.000       +0.074 fast   0         0      0.809 mm2,
-     checkout                  sign-off run                                 +0.148 slow                      53.3 % util.
-31   commit 733906a, clean     fix stage, GDS,   +0.146         0.000       +0.074 fast   0         0      0.809 mm2,
-     checkout (release 1.0)    sign-off run,                                +0.148 slow                      53.3 % util.
+29   run 27's ECO, commit      fix stage, GDS,   +0.146         0.000       +0.074 fast   0         0         0.809 mm2,
+     2c85c93                   sign-off run                                 +0.148 slow                         53.3 % util.
+30   commit 6e5f602, clean     fix stage, GDS,   +0.146         0.000       +0.074 fast   0         0         0.809 mm2,
+     checkout                  sign-off run                                 +0.148 slow                         53.3 % util.
+31   commit 733906a, clean     fix stage, GDS,   +0.146         0.000       +0.074 fast   0         0         0.809 mm2,
+     checkout (release 1.0)    sign-off run,                                +0.148 slow                         53.3 % util.
                                release run
-32   commit 6cb580b, clean     fix stage, GDS    +0.146         0.000       +0.074 fast   0         0      0.809 mm2,
-     checkout                                                               +0.148 slow                      53.3 % util.
-33   commit a823db5 on run     1.1 ECO, GDS,     +0.198 (ECO)   --          --            0         --     --
+32   commit 6cb580b, clean     fix stage, GDS    +0.146         0.000       +0.074 fast   0         0         0.809 mm2,
+     checkout                                                               +0.148 slow                         53.3 % util.
+33   commit a823db5 on run     1.1 ECO, GDS,     +0.198 (ECO)   --          --            0         --        --
      32's build                stopped
-34   commit 0b536aa on run     1.1 ECO, GDS,     +0.289 (ECO)   --          --            0         15,489 --
-     32's build                sign-off, stopped                                                   Min_Area
-35   commit 07ee495 on run     1.0 sign-off;     +0.098         0.000       +0.074 fast   0         0      0.814 mm2,
-     32's build (release 1.1)  1.1 ECO, GDS,                                +0.148 slow                      53.5 % util.
+34   commit 0b536aa on run     1.1 ECO, GDS,     +0.289 (ECO)   --          --            0         15,489    --
+     32's build                sign-off,                                                            Min_Area
+                               stopped
+35   commit 07ee495 on run     1.0 sign-off;     +0.098         0.000       +0.074 fast   0         0         0.814 mm2,
+     32's build (release 1.1)  1.1 ECO, GDS,                                +0.148 slow                         53.5 % util.
                                sign-off run
-36   commit 7508d61, clean     1.0 and 1.1,      +0.098 (1.1)   0.000       +0.074 fast   0         0      0.814 mm2,
-     checkout (release 1.1)    GDS, sign-off,                               +0.148 slow                      53.5 % util.
+36   commit 7508d61, clean     1.0 and 1.1,      +0.098 (1.1)   0.000       +0.074 fast   0         0         0.814 mm2,
+     checkout (release 1.1)    GDS, sign-off,                               +0.148 slow                         53.5 % util.
                                release runs
-37   commit 5e3d2f9 on run     1.2 spare ECO,    +0.082         0.000       +0.074 fast   0         0      0.826 mm2,
-     36's build (release 1.2)  GDS, sign-off,                               +0.148 slow                      53.8 % util.
+37   commit 5e3d2f9 on run     1.2 spare ECO,    +0.082         0.000       +0.074 fast   0         0         0.826 mm2,
+     36's build (release 1.2)  GDS, sign-off,                               +0.148 slow                         53.8 % util.
                                release run
-===  ========================  ================  =============  ==========  ============  ========  =====  ==============
+38   commit 4222049, clean     1.0, 1.1 and      +0.082 (1.2)   0.000       +0.074 fast   0         0         0.826 mm2,
+     checkout (release 1.2)    1.2, GDS,                                    +0.148 slow                         53.8 % util.
+                               sign-off, 1.2
+                               release run
+===  ========================  ================  =============  ==========  ============  ========  ========  ==============
 
 Runs 6 to 11 continue from a placement of run 4's netlist through scan
 stitching, the clock trees, global route and detailed route (records
@@ -181,6 +186,12 @@ unconnected supply pins. Trials S1 to S6 of the spare ECO ran on the 1.1
 database of runs 32 and 36, and S6 gave run 37's DEF and GDS byte for byte
 (record eco_spare.rst).
 
+Run 38 is ``make signoff THREADS=8`` of commit 4222049 in a clean checkout
+with an empty build folder: the 1.0 layout, the 1.1 and 1.2 ECOs, the three
+sign-off runs in that order and each release's own checks (31 of 31), with
+the three GDS files byte for byte those of runs 31, 35 and 37 (record
+signoff_38.rst).
+
 Runs 4 and 5 are the chip at its chosen size. In run 5 the bus clock is
 +4.663 ns on every path that does not start at a bidirectional bus pin, and
 -9.136 ns on the 39 that do (record bus_inputs.rst). The spi_sck slack is
@@ -197,33 +208,34 @@ input registers, for the reason given in the record of run 3.
 The records below give the cause and the fix of each run that decided
 something.
 
-========================  ==========================================================
-Record                    Subject
-========================  ==========================================================
-pad_ring.rst              Filler rule for the pad ring (run 1)
-grid_pad_straps.rst       Ring feeds from the north supply pads (run 1)
-scan_inputs.rst           Unstitched scan inputs in the endpoint check (run 1)
-flow_checks.rst           Flow checks seen to fail on bad inputs (runs 1 and 3)
-place_first.rst           Setup repair and test-pin buffering at placement (runs 2, 3)
-scan_stitch.rst           Scan chain order and the scan-in timing gap (run 6)
-cts_balance.rst           Clock gate clones, latency balancing, root buffers (6 to 8)
-route_first.rst           Global and detailed route of the chip (runs 7 to 11)
-route_eco.rst             Routed timing, gate groups and the ECO stage (12 to 16)
-signoff.rst               The first full sign-off run (run 17)
-bus_inputs.rst            Bus inputs on the bidirectional pins (runs 2 to 5)
-rc_correlation.rst        Estimated and extracted layer values (run 17)
-grid_topvia.rst           Top-via arrays of the grid (run 17)
-pad_load.rst              Board load on the pad pins (run 19)
-closure.rst               Closure runs 18 and 19, by class
-closure_23.rst            Closure runs 20 to 23, by class
-closure_24.rst            Closure runs 24 to 29, the core clock's trees
-signoff_30.rst            Clean-checkout sign-off runs 30 and 31, release 1.0
-sdc_driver_probe.rst      Bus pin edges lost in the written-back constraints (run 31)
-liberty_bidirectional.rst Timing model arcs on the bidirectional pins (run 31)
-eco_count.rst             Release 1.1, the counter ECO (trials E1 to E6, runs 33 to 35)
-signoff_36.rst            Releases 1.0 and 1.1 from one clean checkout (run 36)
-eco_spare.rst             Release 1.2, the spare clusters (trials S1 to S6, run 37)
-========================  ==========================================================
+==========================  ==========================================================
+Record                      Subject
+==========================  ==========================================================
+pad_ring.rst                Filler rule for the pad ring (run 1)
+grid_pad_straps.rst         Ring feeds from the north supply pads (run 1)
+scan_inputs.rst             Unstitched scan inputs in the endpoint check (run 1)
+flow_checks.rst             Flow checks seen to fail on bad inputs (runs 1 and 3)
+place_first.rst             Setup repair and test-pin buffering at placement (runs 2, 3)
+scan_stitch.rst             Scan chain order and the scan-in timing gap (run 6)
+cts_balance.rst             Clock gate clones, latency balancing, root buffers (6 to 8)
+route_first.rst             Global and detailed route of the chip (runs 7 to 11)
+route_eco.rst               Routed timing, gate groups and the ECO stage (12 to 16)
+signoff.rst                 The first full sign-off run (run 17)
+bus_inputs.rst              Bus inputs on the bidirectional pins (runs 2 to 5)
+rc_correlation.rst          Estimated and extracted layer values (run 17)
+grid_topvia.rst             Top-via arrays of the grid (run 17)
+pad_load.rst                Board load on the pad pins (run 19)
+closure.rst                 Closure runs 18 and 19, by class
+closure_23.rst              Closure runs 20 to 23, by class
+closure_24.rst              Closure runs 24 to 29, the core clock's trees
+signoff_30.rst              Clean-checkout sign-off runs 30 and 31, release 1.0
+sdc_driver_probe.rst        Bus pin edges lost in the written-back constraints (run 31)
+liberty_bidirectional.rst   Timing model arcs on the bidirectional pins (run 31)
+eco_count.rst               Release 1.1, the counter ECO (trials E1 to E6, runs 33 to 35)
+signoff_36.rst              Releases 1.0 and 1.1 from one clean checkout (run 36)
+eco_spare.rst               Release 1.2, the spare clusters (trials S1 to S6, run 37)
+signoff_38.rst              Releases 1.0, 1.1 and 1.2 from one clean checkout (run 38)
+==========================  ==========================================================
 
 3. Pictures
 ===========

@@ -254,17 +254,23 @@ The kit's 37 tables were run on the 1.2 GDS (MD5 ``365782b3...``) outside
 ``scripts/drc_markers.py`` gives the markers of 1.0 and 1.1, rule by rule
 and cell by cell: 8,716 ``metal1_pin_Offgrid`` on pin shapes of the kit's
 SRAM and clamp cells and 1,126 ``Pad.fR`` at the bond pads. The spares and
-their tie nets add none. The table ``sg13g2_maximal`` was not run on 1.2
-(section 5).
+their tie nets add none. The table ``sg13g2_maximal`` did not finish on
+1.2 (section 5). The kit's antenna deck with only real diodes as protection
+(``make strict-antenna``) gives on the 1.2 GDS the one marked net of 1.0
+and 1.1 (record of run 38, section 5); the spares add none.
 
 5. Not done
 ===========
 
-* The table ``sg13g2_maximal`` of the kit's rules (over four hours on the
-  1.0 and 1.1 GDS) was not run on the 1.2 GDS.
+* The table ``sg13g2_maximal`` of the kit's rules did not finish on the
+  1.2 GDS. Started beside run 38, it grew to 17 GB in three hours and was
+  stopped to keep the sign-off run alive (record of run 38, section 4).
 * No metal-only fix has yet used a spare, so the procedure of specification
   section 15.5 has not been run.
-* ``make signoff`` of the release commit judged 1.2 alone
-  (``RELEASES=1.2``) on a copy of run 36's build; the full chain of 1.0, 1.1
-  and 1.2 in one run from a clean checkout was not run for this commit.
+* The router moved 271 1.1 nets beside the tie nets (section 2). Holding
+  every other net as fixed special wiring in a scratch session, and routing
+  the tie nets alone, was not tried.
 
+Run 38 (record of run 38) has since rebuilt 1.0, 1.1 and 1.2 from a clean
+checkout in one ``make signoff`` and judged each; the 1.2 GDS is byte for
+byte run 37's.

@@ -1,0 +1,162 @@
+..
+   ---------------------------------------------------------------------------
+   signoff_38.rst
+   Releases 1.0, 1.1 and 1.2 rebuilt and judged from one clean checkout
+   ---------------------------------------------------------------------------
+
+================================================================
+Run 38, releases 1.0, 1.1 and 1.2 from one clean checkout
+================================================================
+
+Run 38 is ``make signoff THREADS=8`` (every release, the default) of commit
+4222049 in a fresh clone of the repository, with ``build/`` pointing at an
+empty folder. It ran from 01:46 to 05:54 on 2026-12-27 (4 hours 8 minutes). Commit 4222049
+differs from the 1.2 release commit cfe4db6 only in documents and run
+records, so it builds and judges the same inputs. Synthesis and the 1.0
+layout to GDS took 88 minutes (the 1.0 GDS was written at 03:14), the 1.1
+ECO and its GDS were done at 03:43 beside the 1.0 sign-off, and the 1.2
+spare ECO and its GDS at 04:08 beside the 1.0 own checks. The command then
+judged 1.0, 1.1 and 1.2 in that order, each followed by its own checks. No
+step was run by hand, and no step was restarted. The kit's extra rules ran
+beside it (sections 4 and 5), so the stage times are 10 to 20 % over run
+36's.
+
+1. GDS against the earlier runs
+===============================
+
+All three GDS files are byte for byte those of the runs that first made
+them, so there is no difference to explain.
+
+=========  ==========================================  ==========================================
+Release    Run 38                                      Earlier run
+=========  ==========================================  ==========================================
+1.0        ``caf7b9b460ef1f4bafa99529915d6b9d``        runs 29 to 32 and 36, the same
+1.1        ``2fae8da95d215a436311547a0714a7eb``        runs 35 and 36, the same
+1.2        ``365782b322c131c96fd31ce450f01022``        run 37 and trial S6, the same
+=========  ==========================================  ==========================================
+
+2. Verdicts
+===========
+
+The command's verdicts in run 38, as printed, in the order of the run:
+
+.. code-block:: text
+
+   SIGNOFF OPEN zlin_l2vc-workload (not signed off): 26 passed; open: routing, electrical, sdc;
+   not applicable: lock, frozen, rebuilt, levels, faults
+
+   SIGNOFF OPEN zlin_l2vc-count-workload (not signed off): 28 passed; open: routing, electrical;
+   not applicable: lock, rebuilt, levels, faults
+
+.. code-block:: text
+
+   SIGNOFF OPEN zlin_l2vc-spare-workload (not signed off): 28 passed; open: routing, electrical;
+   not applicable: lock, rebuilt, levels, faults
+
+The BIST runs of the three releases passed power and ir. Each open check is
+open only on its pending row: pad load (electrical, every release), top
+layer (routing, ``tool:``, every release) and the driver of the
+bidirectional pins (sdc, ``tool:``, 1.0 only). Both ``tool:`` rows were
+read again with signoff 1.6d and gave the same reading: 58 nets above
+Metal5 (the bond pad ports on TopMetal2, for example ``bus_ad[0]`` at
+964.000, 105.000 um) and no pin edge on the 40 bidirectional pins in the
+constraints that the 1.0 session writes back. Record passed on all three
+against the rows of ``runs/signoff.csv``, and goals passed on 1.1 (3 of 3)
+and 1.2 (8 of 8).
+
+Every figure of the sign-off runs equals that of the run that first made
+its GDS: 1.0 setup +0.146 ns at slow and 148.15 mW (runs 31, 36); 1.1 setup
++0.098 ns and 144.49 mW (runs 35, 36); 1.2 setup +0.082 ns, cell area
+826,250 um2 and 144.49 mW (run 37); bus output hold +0.044 ns on each.
+
+The own checks passed 31 of 31, and the make target ended with "make
+signoff: done, the command's verdict and the own checks as above". On 1.0:
+the layout check, clock tree, clock-cell drop, IR maps, bus pin edge, scan
+shift and reset-x checks, each with its bad cases. On 1.1: the layout, clock
+tree, clock-cell drop, IR map, bus pin edge, scan shift and reset-x checks,
+the counter proof and the saturation run. On 1.2: the layout check with
+utilization, the register to cluster distance (farthest register 188.9 um
+against 200) and its bad cases, clock tree, clock-cell drop, IR maps, bus
+pin edge, scan shift (the 63 spare flops counted apart) and reset-x. The
+scan shift and distance checks, which failed in run 37 before their fixes,
+pass here from the clean checkout. The summary that the run wrote is kept
+as ``runs/signoff_38_summary.txt``.
+
+3. Release bars of 1.2
+======================
+
+``signoff run signoff/zlin_l2vc-spare.toml --release`` was run on run 38's
+build (``-j 4``, folder ``build/signoff/release_1_2``) while ``make
+signoff`` judged 1.2. It printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zlin_l2vc-spare-workload (not signed off): 28 passed; failed: routing, electrical;
+   not applicable: lock, rebuilt, levels, faults
+
+as on run 37's build. Routing fails only on the top layer and electrical
+only on the pad load, the two rows that the release bars do not take as
+open. The release bars of 1.0 and 1.1 were not read again in run 38: their
+GDS and every sign-off input of theirs are those that run 36's release runs
+read (``runs/signoff_36.rst``, section 3).
+
+4. The kit's table ``sg13g2_maximal`` on the 1.1 and 1.2 GDS
+============================================================
+
+The kit's ``sg13g2_maximal.drc`` (``klayout -b``, deep mode, four threads
+each) was started at 01:48 on copies of the 1.1 and 1.2 GDS, beside ``make
+signoff``, with a memory guard and a raised out-of-memory score so that the
+sign-off run would keep its memory. Neither finished. At 04:57 the decks had
+grown to 17.0 GB (1.2) and 15.9 GB (1.1), where the 1.0 run of this table
+reported 8.5 GB at its end, and the machine's free memory fell to 1 GB. The
+guard sent them its stop signal, and since they did not end at once they were killed, so
+that ``make signoff`` would not be. A killed deck writes neither its report
+nor the rest of its output, so how many of the 292 rules had been judged is
+not known. The table stays open for 1.1 and 1.2: one deck needs the
+machine's memory largely to itself for over four hours.
+
+5. Strict antenna rules
+=======================
+
+The kit's antenna deck counts an antenna as protected by any diffusion on
+its net, a driver's drain included, even where only a higher metal joins
+the drain to the gate. ``scripts/strict_antenna.sh`` (``make
+strict-antenna``) writes a copy of the deck into its output folder in which
+only a diode larger than 0.16 um2 protects (the edit given in the sign-off
+command's help on closing, section ihp-sg13g2; the kit's file is only
+read), runs it on one GDS and counts the markers by rule and cell with
+``scripts/drc_markers.py``. Its cases (``make test-strict-antenna``) pass:
+a missing and an unreadable GDS stop it with status 2, and one unconnected
+kit inverter passes with no marker. The same copy of the deck was first run
+by hand on the 1.0, 1.1 and 1.2 GDS (``klayout -b``, two threads, 33 to 38
+minutes each, beside run 38), and the script then on run 38's 1.2 GDS (four
+threads), which it failed with the markers below. Each GDS gives the same
+10 markers, on one net:
+
+Each marker is on one of the two gate polygons of input A of the buffer
+``place19152`` (``sg13g2_buf_1`` at 2860.80, 952.56 um):
+
+==================  =====  =====  =====
+Rule                1.0    1.1    1.2
+==================  =====  =====  =====
+Ant.b_Metal3        2      2      2
+Ant.b_Metal4        2      2      2
+Ant.b_Metal5        2      2      2
+Ant.b_TopMetal1     2      2      2
+Ant.b_TopMetal2     2      2      2
+==================  =====  =====  =====
+
+The net ``net23478`` runs from the hold delay cell ``hold23479``
+(``sg13g2_dlygate4sd3_1`` at 3151.68 um) about 290 um west, mostly on
+Metal3, to the inputs of ``place19152`` and ``place19153``. In the DEF the
+driver's Metal3 (3155.52 to 3044.64 um) meets the gates' Metal3 (3041.76 to
+2888.64 um and 2886.72 to 2861.28 um) only through a Metal4 jog at 3041.76
+to 3044.64 um, and ``place19153`` joins them only on Metal4. While Metal3
+is etched, the input of ``place19152`` therefore carries about 180 um of
+Metal3 without the driver's drain: ratio 198.31 on Metal3 and
+200.29 cumulative against the rule's 200. The kit's own deck reads the
+finished net, in which the drain is joined, and passes it; the sign-off
+runs' antenna check passed as well. The net's routing is the same in the 1.0, 1.1 and
+1.2 DEF (neither ECO touched it). It is listed as open: a diode at the
+buffer's input, or the Metal4 hop moved next to it, would clear it, and the second
+is a metal-only change.

@@ -18,9 +18,10 @@ under the north pads. Release 1.1 adds 500 cells to it
 cells (runs/eco_spare_core.png).*
 
 The table gives each target against the measured result of release 1.2
-(commit cfe4db6, the spare clusters on the 1.1 layout, built by run 37) and of
-release 1.1 (run 36, commit 7508d61, a clean checkout that rebuilt 1.0 and
-1.1).
+(commit cfe4db6, the spare clusters on the 1.1 layout, first built by run 37
+and rebuilt byte for byte by run 38, a clean checkout of 4222049 that built
+and judged 1.0, 1.1 and 1.2) and of release 1.1 (run 36, commit 7508d61,
+repeated by run 38).
 
 | Target | Limit | Release 1.2 (run 37) | Release 1.1 (run 36) |
 |---|---|---|---|
@@ -39,21 +40,23 @@ release 1.1 (run 36, commit 7508d61, a clean checkout that rebuilt 1.0 and
 | Cells and nets changed by the ECO | release's own goals | 945 added (goal 1,008), 0 removed, moved or resized, 523 nets rerouted (756) | 484 added, 91 removed, 1,073 rerouted |
 | DRC without waiver, LVS | 0, clean | 0 markers, clean | 0 markers, clean |
 | Scan shift through all 8 chains, reset-x | pass | pass, pass (1.0 chains, 63 spare flops outside) | pass, pass |
-| SIGNOFF PASS on the final GDS | PASS | SIGNOFF OPEN, open only on the two 1.0 rows (pad load, top layer), after the `--record` run; `--release`: FAIL on those two rows | SIGNOFF OPEN, open only on the two 1.0 rows; `--release`: FAIL on those two rows (run 36) |
+| SIGNOFF PASS on the final GDS | PASS | SIGNOFF OPEN, open only on the two 1.0 rows (pad load, top layer), in run 38; `--release`: FAIL on those two rows (runs 37, 38) | SIGNOFF OPEN, open only on the two 1.0 rows; `--release`: FAIL on those two rows (run 36) |
 
 ## Status
 
 Release 1.2 is commit cfe4db6: 63 clusters of spare cells added by
 `eco/spare/` to the 1.1 layout, for later fixes in the metal and via masks
-alone (`doc/specification.rst` section 15). Its layout is run 37, `make
-signoff RELEASES=1.2` on a copy of run 36's build; a second run of the ECO
-gave the same GDS. Release 1.1 is commit 7508d61, rebuilt and judged with
-release 1.0 from a clean checkout by run 36, which gave both GDS files byte
-for byte as released (1.0 `caf7b9b4...`, 1.1 `2fae8da9...`). No release is
-signed off by the command: only SIGNOFF PASS is, and each gives SIGNOFF OPEN
-on its listed rows and FAIL under `--release`. The verdicts as printed are
-in `doc/release_1.2.rst`, `doc/release_1.1.rst` and `runs/signoff_36.rst`;
-the history of each release is in `runs/`.
+alone (`doc/specification.rst` section 15). Its layout was first made by
+run 37. Run 38, `make signoff` of commit 4222049 (documents only since
+cfe4db6) in a clean checkout with an empty build folder, rebuilt 1.0, 1.1
+and 1.2 in that order and judged each, with no step by hand, and gave all
+three GDS files byte for byte as released (1.0 `caf7b9b4...`, 1.1
+`2fae8da9...`, 1.2 `365782b3...`). Release 1.1 is commit 7508d61 (run 36).
+No release is signed off by the command: only SIGNOFF PASS is, and each
+gives SIGNOFF OPEN on its listed rows and FAIL under `--release`. The
+verdicts as printed are in `runs/signoff_38.rst`, `doc/release_1.2.rst`,
+`doc/release_1.1.rst` and `runs/signoff_36.rst`; the history of each
+release is in `runs/`.
 
 ## Open items
 
@@ -73,12 +76,14 @@ Each item stands in `signoff/pending` with its figure and cause.
 Not in the pending list: the kit's extra DRC rules (off-grid Metal1 pin
 shapes inside the kit's macro and clamp cells and Pad.fR at the bond pads,
 the same on every release; the table `sg13g2_maximal` finished only on the
-1.0 GDS, was stopped after 47 of 292 rules on 1.1 and was not run on 1.2),
-the full `make signoff` chain of 1.0, 1.1 and 1.2 in one clean run (not run
-for the 1.2 commit), the metal-only procedure that uses the spares (not yet
-run), dynamic drop, electromigration and the I/O supply's own drop (not
-analysed), no parity inside the data macros, and mutant survivors 1 of 30
-and 2 of 20 (doc/verification.rst).
+1.0 GDS, and on 1.1 and 1.2 it grew past 15 GB and was stopped after three
+hours beside run 38), one net (`net23478`, ratio 200.29 against 200) marked
+on every release by the kit's antenna deck with only real diodes as
+protection (`make strict-antenna`, runs/signoff_38.rst section 5), the 271
+1.1 nets that the spare ECO's router moved, the metal-only procedure that
+uses the spares (not yet run), dynamic drop, electromigration and the I/O
+supply's own drop (not analysed), no parity inside the data macros, and
+mutant survivors 1 of 30 and 2 of 20 (doc/verification.rst).
 
 ## Use
 
@@ -101,6 +106,7 @@ kit in `$PDK_ROOT`. `rumur` (Debian) is needed only for `make model`.
 | `make place`, `make gds` | The 1.0 layout through placement, and on to the GDS |
 | `make views pad-list ir-report` | Hand-off views read back by their tools, the pad list and the IR report (after `make signoff`; for 1.2 with `PNR=build/eco_spare/pnr`, see `doc/release_1.2.rst`) |
 | `make check-layout scan-shift reset-x clock-tree clock-cell-drop bus-transition ir-maps` | The own checks of a final layout and netlist, each with a `test-` target for its bad cases |
+| `make strict-antenna test-strict-antenna` | The kit's antenna deck with only real diodes as protection on the 1.2 GDS (`STRICT_GDS=` for another), and its bad and good cases; outside `make signoff` |
 | `signoff run signoff/zlin_l2vc-spare.toml --release --out build/signoff/release_1_2` | The release bars on the 1.2 build of `make signoff` (`zlin_l2vc-count.toml` for 1.1) |
 
 `build/` is a working folder; every result is rebuilt from the committed
