@@ -321,7 +321,7 @@ pad-list:
 	RUN=$(RUN) $(OPENROAD) scripts/pad_list.tcl
 
 # The kit's antenna deck with only real diodes as protection, on one GDS
-# (about 35 minutes at four threads), and its bad and good cases
+# (about 40 minutes; the deck runs mostly on one core), and its bad and good cases
 STRICT_GDS ?= build/eco_spare/pnr/zlin_l2vc.gds
 STRICT_OUT ?= build/strict_antenna
 

@@ -10,16 +10,16 @@ Run 38, releases 1.0, 1.1 and 1.2 from one clean checkout
 
 Run 38 is ``make signoff THREADS=8`` (every release, the default) of commit
 4222049 in a fresh clone of the repository, with ``build/`` pointing at an
-empty folder. It ran from 01:46 to 05:54 on 2026-12-27 (4 hours 8 minutes). Commit 4222049
-differs from the 1.2 release commit cfe4db6 only in documents and run
+empty folder. It ran from 01:46 to 05:54 on 2026-12-27 (4 hours 8
+minutes). Commit 4222049 differs from the 1.2 release commit cfe4db6 only in documents and run
 records, so it builds and judges the same inputs. Synthesis and the 1.0
 layout to GDS took 88 minutes (the 1.0 GDS was written at 03:14), the 1.1
 ECO and its GDS were done at 03:43 beside the 1.0 sign-off, and the 1.2
 spare ECO and its GDS at 04:08 beside the 1.0 own checks. The command then
 judged 1.0, 1.1 and 1.2 in that order, each followed by its own checks. No
 step was run by hand, and no step was restarted. The kit's extra rules ran
-beside it (sections 4 and 5), so the stage times are 10 to 20 % over run
-36's.
+beside it (sections 4 and 5), so the layout stages took up to 18 % longer
+than in run 36.
 
 1. GDS against the earlier runs
 ===============================
@@ -61,8 +61,8 @@ read again with signoff 1.6d and gave the same reading: 58 nets above
 Metal5 (the bond pad ports on TopMetal2, for example ``bus_ad[0]`` at
 964.000, 105.000 um) and no pin edge on the 40 bidirectional pins in the
 constraints that the 1.0 session writes back. Record passed on all three
-against the rows of ``runs/signoff.csv``, and goals passed on 1.1 (3 of 3)
-and 1.2 (8 of 8).
+against the rows of ``runs/signoff.csv``, and goals passed on all three
+(3, 8 and 8 items for 1.0, 1.1 and 1.2).
 
 Every figure of the sign-off runs equals that of the run that first made
 its GDS: 1.0 setup +0.146 ns at slow and 148.15 mW (runs 31, 36); 1.1 setup
@@ -130,7 +130,8 @@ a missing and an unreadable GDS stop it with status 2, and one unconnected
 kit inverter passes with no marker. The same copy of the deck was first run
 by hand on the 1.0, 1.1 and 1.2 GDS (``klayout -b``, two threads, 33 to 38
 minutes each, beside run 38), and the script then on run 38's 1.2 GDS (four
-threads), which it failed with the markers below. Each GDS gives the same
+threads, 41 minutes beside a CI run; the deck ran mostly on one core),
+which it failed with the markers below ("STRICT ANTENNA FAIL: 10 markers"). Each GDS gives the same
 10 markers, on one net:
 
 Each marker is on one of the two gate polygons of input A of the buffer
