@@ -113,7 +113,12 @@ guard sent them its stop signal, and since they did not end at once they were ki
 that ``make signoff`` would not be. A killed deck writes neither its report
 nor the rest of its output, so how many of the 292 rules had been judged is
 not known. The table stays open for 1.1 and 1.2: one deck needs the
-machine's memory largely to itself for over four hours.
+machine's memory largely to itself for over four hours. A probe after run
+38 ran only the deck's layer derivations, the part ahead of its first rule,
+on the 1.2 GDS (four threads): after 54 minutes, at 4.7 GB and mostly on one
+core, they had not ended and the probe was stopped. A split of the rules
+into parallel parts would repeat that part in each, so the table is best
+run whole, one GDS at a time, with nothing else on the machine.
 
 5. Strict antenna rules
 =======================
