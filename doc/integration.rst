@@ -336,7 +336,9 @@ runs.
   stopped after three hours at 16 to 17 GB of memory.
 * With only real diodes counted as protection, the kit's antenna deck marks
   one net (``net23478``, ratio 200.29 against 200) on every release; the
-  kit's own deck passes it (record of run 38, section 5).
+  kit's own deck passes it, and the sign-off command's help on closing lets
+  a ratio up to 220 stand under the stricter deck (record of run 38,
+  section 5).
 * The pull-up value on the snoop responses must be confirmed against the
   other agents (section 6.1).
 * Software tells the releases apart by ``REVISION`` (interface

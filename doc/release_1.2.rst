@@ -152,7 +152,9 @@ Distance check's cases     Two cases stopped on odb's dont-touch guard before   
   strict-antenna``) marks one net of every release, ``net23478``, at a
   cumulative ratio of 200.29 against 200: a buffer input that carries about
   180 um of Metal3 before Metal4 joins it to its driver (record of run 38,
-  section 5). The kit's own deck and the sign-off run pass it.
+  section 5). The kit's own deck and the sign-off run pass it, and the
+  sign-off command's help on closing lets a ratio up to 220 stand under the
+  stricter deck.
 * The spare count was planned against 7,600 um2 of room, which is 0.18 of a
   point of the core. The band's limit of 54.0 % leaves 22,270 um2, and the 63
   clusters take 12,002 um2 (review DR-66).

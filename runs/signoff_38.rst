@@ -163,6 +163,8 @@ Metal3 without the driver's drain: ratio 198.31 on Metal3 and
 200.29 cumulative against the rule's 200. The kit's own deck reads the
 finished net, in which the drain is joined, and passes it; the sign-off
 runs' antenna check passed as well. The net's routing is the same in the 1.0, 1.1 and
-1.2 DEF (neither ECO touched it). It is listed as open: a diode at the
-buffer's input, or the Metal4 hop moved next to it, would clear it, and the second
-is a metal-only change.
+1.2 DEF (neither ECO touched it). The sign-off command's help on closing
+(section ihp-sg13g2) lets a ratio up to 220 stand under this stricter
+deck, so the net may stand at 200.29; it stays listed all the same. A diode
+at the buffer's input, or the Metal4 hop moved next to it, would clear it,
+and the second is a metal-only change.

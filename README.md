@@ -77,7 +77,8 @@ Not in the pending list: the kit's extra DRC rules (off-grid Metal1 pin
 shapes inside the kit's macro and clamp cells and Pad.fR at the bond pads,
 the same on every release; the table `sg13g2_maximal` finished only on the
 1.0 GDS, and on 1.1 and 1.2 it grew past 15 GB and was stopped after three
-hours beside run 38), one net (`net23478`, ratio 200.29 against 200) marked
+hours beside run 38), one net (`net23478`, ratio 200.29 against 200, inside the 220 that the
+command's help lets stand) marked
 on every release by the kit's antenna deck with only real diodes as
 protection (`make strict-antenna`, runs/signoff_38.rst section 5), the 271
 1.1 nets that the spare ECO's router moved, the metal-only procedure that
