@@ -331,9 +331,10 @@ core clock's skew and insertion, pin slew and utilization are met in both
 runs.
 
 * The 40 bidirectional pads carry 10.39 pF against their tables' 10 pF.
-* The kit's table ``sg13g2_maximal`` has finished on the 1.0 GDS only
-  (recommended-rule markers at the bond pads); on 1.1 and 1.2 it was
-  stopped after three hours at 16 to 17 GB of memory.
+* The kit's table ``sg13g2_maximal`` gives the same 580 recommended-rule
+  markers inside the bond pad cells (576 Pad.kR, 4 Pad.d1R) on the 1.0, 1.1
+  and 1.2 GDS (record of run 38, section 4). One run takes over five hours
+  and up to 19 GB of memory.
 * With only real diodes counted as protection, the kit's antenna deck marks
   one net (``net23478``, ratio 200.29 against 200) on every release; the
   kit's own deck passes it, and the sign-off command's help on closing lets

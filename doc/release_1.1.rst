@@ -135,8 +135,10 @@ Saturation run         Both halves held at 0xFFFF by traffic (65,800 castouts,  
 * Top layer (``tool:``): the 58 signal ports on the bond pads in TopMetal2
   are counted as routing above Metal5, as in 1.0.
 * The kit's extra DRC tables give on the 1.1 GDS the markers of 1.0, rule
-  by rule and cell by cell (record of run 36). The table ``sg13g2_maximal``
-  was stopped after 47 of its 292 rules, none of which marked anything.
+  by rule and cell by cell (record of run 36). The table ``sg13g2_maximal``,
+  stopped after 47 of its 292 rules in run 36, ran whole on run 38's 1.1
+  GDS (18,591 s): 576 Pad.kR and 4 Pad.d1R in the bond pad cells, 1.0's
+  markers exactly (record of run 38, section 4).
 * Dynamic drop, electromigration and the I/O supply's own drop are not
   analysed. The data macros hold no parity.
 * The synthesized and final netlists are not driven to 0xFFFF in

@@ -144,10 +144,11 @@ Distance check's cases     Two cases stopped on odb's dont-touch guard before   
   are counted as routing above Metal5, as in 1.0 and 1.1.
 * The kit's extra DRC tables give on the 1.2 GDS the markers of 1.0 and
   1.1 (8,716 off-grid pin shapes inside the kit's SRAM and clamp cells,
-  1,126 Pad.fR at the bond pads). The table ``sg13g2_maximal`` did not
-  finish on the 1.1 or the 1.2 GDS: run beside run 38, the two decks grew
-  to 15.9 and 17.0 GB and were stopped after three hours to keep the sign-off
-  run alive (record of run 38, section 4). It finished only on 1.0.
+  1,126 Pad.fR at the bond pads). The table ``sg13g2_maximal``, stopped
+  beside run 38, ran whole after it on run 38's 1.1 and 1.2 GDS (18,591 s
+  and 18,984 s, peaks of 17.5 and 19.2 GB): on each, 576 Pad.kR and 4
+  Pad.d1R, recommended rules inside the bond pad cells, as on 1.0 (record of
+  run 38, section 4).
 * The kit's antenna deck with only real diodes as protection (``make
   strict-antenna``) marks one net of every release, ``net23478``, at a
   cumulative ratio of 200.29 against 200: a buffer input that carries about

@@ -254,17 +254,16 @@ The kit's 37 tables were run on the 1.2 GDS (MD5 ``365782b3...``) outside
 ``scripts/drc_markers.py`` gives the markers of 1.0 and 1.1, rule by rule
 and cell by cell: 8,716 ``metal1_pin_Offgrid`` on pin shapes of the kit's
 SRAM and clamp cells and 1,126 ``Pad.fR`` at the bond pads. The spares and
-their tie nets add none. The table ``sg13g2_maximal`` did not finish on
-1.2 (section 5). The kit's antenna deck with only real diodes as protection
-(``make strict-antenna``) gives on the 1.2 GDS the one marked net of 1.0
+their tie nets add none. The table ``sg13g2_maximal`` ran whole on run
+38's 1.2 GDS (18,984 s) and gives 1.0's 580 markers, 576 Pad.kR and 4
+Pad.d1R inside the bond pad cells (record of run 38, section 4). The kit's
+antenna deck with only real diodes as protection (``make strict-antenna``)
+gives on the 1.2 GDS the one marked net of 1.0
 and 1.1 (record of run 38, section 5); the spares add none.
 
 5. Not done
 ===========
 
-* The table ``sg13g2_maximal`` of the kit's rules did not finish on the
-  1.2 GDS. Started beside run 38, it grew to 17 GB in three hours and was
-  stopped to keep the sign-off run alive (record of run 38, section 4).
 * No metal-only fix has yet used a spare, so the procedure of specification
   section 15.5 has not been run.
 * The router moved 271 1.1 nets beside the tie nets (section 2). Holding

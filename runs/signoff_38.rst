@@ -104,21 +104,48 @@ read (``runs/signoff_36.rst``, section 3).
 ============================================================
 
 The kit's ``sg13g2_maximal.drc`` (``klayout -b``, deep mode, four threads
-each) was started at 01:48 on copies of the 1.1 and 1.2 GDS, beside ``make
-signoff``, with a memory guard and a raised out-of-memory score so that the
-sign-off run would keep its memory. Neither finished. At 04:57 the decks had
-grown to 17.0 GB (1.2) and 15.9 GB (1.1), where the 1.0 run of this table
-reported 8.5 GB at its end, and the machine's free memory fell to 1 GB. The
-guard sent them its stop signal, and since they did not end at once they were killed, so
-that ``make signoff`` would not be. A killed deck writes neither its report
-nor the rest of its output, so how many of the 292 rules had been judged is
-not known. The table stays open for 1.1 and 1.2: one deck needs the
-machine's memory largely to itself for over four hours. A probe after run
-38 ran only the deck's layer derivations, the part ahead of its first rule,
-on the 1.2 GDS (four threads): after 54 minutes, at 4.7 GB and mostly on one
-core, they had not ended and the probe was stopped. A split of the rules
-into parallel parts would repeat that part in each, so the table is best
-run whole, one GDS at a time, with nothing else on the machine.
+each) was first started at 01:48 on copies of the 1.1 and 1.2 GDS, beside
+``make signoff``. At 04:57 the decks had grown to 17.0 GB (1.2) and
+15.9 GB (1.1), the machine's free memory fell to 1 GB, and the memory guard
+stopped both, so that ``make signoff`` would not be; a killed deck writes no
+report. A probe of the deck's layer derivations alone (the part ahead of
+its first rule) ran 54 minutes on about one core without ending, so the
+table was not split.
+
+After run 38 the table was run again, whole, on copies of run 38's 1.1 and
+1.2 GDS (MD5 checked before each run: ``2fae8da9...`` and ``365782b3...``),
+the two decks side by side from 07:57 with no other layout or sign-off run
+on the machine (one CI run of 25 minutes ran beside them). A guard beside
+them would have paused the 1.1 deck first had free memory fallen under
+5 GB; it never did (lowest 13 GB). Both decks ran all 292 rules and ended
+with exit status 0:
+
+=========  ==========================  =========  ===========  ==========  =======
+GDS        Run                         Time (s)   Peak memory  Rules       Markers
+=========  ==========================  =========  ===========  ==========  =======
+1.0        run 29's GDS, 2026-12-26    15,815     not logged   292         580
+1.1        07:57 to 13:07              18,591     17.5 GB      292         580
+1.2        07:57 to 13:14              18,984     19.2 GB      292         580
+=========  ==========================  =========  ===========  ==========  =======
+
+The peaks are the guard's samples of each deck's resident memory (every 5
+to 10 s, logged once a minute to five minutes), both in the latch-up rules
+``LU.*``; each deck reported about 8.2 GB at its end. ``scripts/drc_markers.py``
+gives the same markers for all three GDS, rule by rule and cell by cell:
+
+=========  ===============================  =====  =====  =====
+Rule       Cell                             1.0    1.1    1.2
+=========  ===============================  =====  =====  =====
+Pad.kR     ``bondpad_CDNS_701964819630``    576    576    576
+Pad.d1R    ``bondpad_70x70``                4      4      4
+=========  ===============================  =====  =====  =====
+
+Both are recommended rules (the ``R`` suffix) inside the bond pad cells of
+the installed flow's platform. The decks' 292 lines of ``Rule ...: N
+error(s)`` are the same as 1.0's line for line, and a short KLayout script
+run by hand (not committed) found each marker's rule, cell and shapes equal
+to 1.0's. The spare cells and their tie nets add no marker. Excerpts of the
+two logs are in ``runs/maximal_38_excerpt.txt``.
 
 5. Strict antenna rules
 =======================

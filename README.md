@@ -75,11 +75,11 @@ Each item stands in `signoff/pending` with its figure and cause.
 
 Not in the pending list: the kit's extra DRC rules (off-grid Metal1 pin
 shapes inside the kit's macro and clamp cells and Pad.fR at the bond pads,
-the same on every release; the table `sg13g2_maximal` finished only on the
-1.0 GDS, and on 1.1 and 1.2 it grew past 15 GB and was stopped after three
-hours beside run 38), one net (`net23478`, ratio 200.29 against 200, inside the 220 that the
-command's help lets stand) marked
-on every release by the kit's antenna deck with only real diodes as
+the same on every release; the table `sg13g2_maximal` gives 576 Pad.kR
+and 4 Pad.d1R, recommended rules inside the bond pad cells, on the 1.0, 1.1
+and 1.2 GDS alike, runs/signoff_38.rst section 4), one net (`net23478`,
+ratio 200.29 against 200, inside the 220 that the command's help lets
+stand) marked on every release by the kit's antenna deck with only real diodes as
 protection (`make strict-antenna`, runs/signoff_38.rst section 5), the 271
 1.1 nets that the spare ECO's router moved, the metal-only procedure that
 uses the spares (not yet run), dynamic drop, electromigration and the I/O
