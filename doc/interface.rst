@@ -49,7 +49,7 @@ Pin                Width  Direction    Function
 ``rst_spi_n``      1      in           SPI domain reset, active low
 ``test_mode``      1      in           Test mode, 0 in functional use
 ``scan_en``        1      in           Scan shift enable, 0 in functional use
-``irq``            1      out          Interrupt, active high level
+``irq``            1      out          Interrupt level, polarity set by ``CTRL[8]`` (section 4.2)
 =================  =====  ===========  ==================================================
 
 The three clocks are mutually asynchronous. The response pins
@@ -349,14 +349,17 @@ repeats it.
 
 Registers are 32 bits wide, at word addresses 0 to 127. Unlisted addresses
 read 0 and ignore writes. All registers are in the core domain and are reset
-by ``rst_core_n``.
+by ``rst_core_n``. Bits that the table below does not list must be written
+0, because a later release may give them a meaning, as release 1.3 did with
+``CTRL[8]``.
 
 =======  ===============  ======  ==========================================================
 Address  Name             Access  Content
 =======  ===============  ======  ==========================================================
 0x00     ``ID``           R       0x5A4C3256
 0x01     ``CTRL``         R/W     [0] write 1 to start BIST, reads 0. [7:4] interrupt enable
-                                  for each bit of ``EVENT``
+                                  for each bit of ``EVENT``. [8] ``irq`` polarity, 0 active
+                                  high, 1 active low (section 4.2)
 0x02     ``STATUS``       R       [0] ready, [1] BIST busy, [2] BIST done since reset, [3] all
                                   12 macros passed the last BIST, [4] bus domain out of reset
 0x03     ``BIST_PASS``    R       [3:0] tag macros of ways 0 to 3, [11:4] data macros, bit
@@ -369,18 +372,21 @@ Address  Name             Access  Content
                                   Each holds at 0xFFFF. A write clears both, whatever its
                                   data (section 4.1)
 0x06     ``SCRATCH``      R/W     Any value
-0x07     ``REVISION``     R       [15:8] major revision, [7:0] minor revision. 0x00000101
-                                  in release 1.1
+0x07     ``REVISION``     R       [15:8] major revision, [7:0] minor revision. 0x00000103
+                                  in release 1.3
 =======  ===============  ======  ==========================================================
 
-Release 1.0 differs in two registers. Its ``COUNT`` wraps from 0xFFFF to 0 and
-ignores writes, and address 0x07 is unlisted there and reads 0. Software tells
-the releases apart by a read of ``REVISION`` whose status bit is 1, which
-gives 0 only in release 1.0. The data of a refused read is meaningless
-(section 3.2).
+Earlier releases differ in two registers. In releases 1.1 and 1.2,
+``CTRL[8]`` reads 0 and ignores writes, so ``irq`` is always active high, and
+``REVISION`` reads 0x00000101. Release 1.0 also lacks the ``COUNT`` rules:
+its counters wrap from 0xFFFF to 0 and ignore writes, and address 0x07 is
+unlisted there and reads 0. Software tells the releases apart by a read of
+``REVISION`` whose status bit is 1, which gives 0 only in release 1.0. The
+data of a refused read is meaningless (section 3.2).
 
-``irq`` is high while any bit of ``EVENT`` and its enable in ``CTRL[7:4]`` are
-both 1.
+``irq`` is asserted while any bit of ``EVENT`` and its enable in
+``CTRL[7:4]`` are both 1. It is driven high when asserted and low otherwise
+with ``CTRL[8]`` at 0, and the other way round with ``CTRL[8]`` at 1.
 
 4.1 Counters
 ------------
@@ -417,6 +423,62 @@ reset                                       from the reset, and the repeated fra
                                             what was counted since
 Install pending when ``rst_bus_n`` falls    May or may not be counted. Both counters keep
                                             their values
+==========================================  =============================================
+
+4.2 Interrupt polarity
+----------------------
+
+The pin is driven by one core register, which takes the level from
+``EVENT``, ``CTRL[7:4]`` and ``CTRL[8]`` at each core clock edge. A change of
+any of them therefore reaches the pin one core cycle after it takes effect.
+A write frame to ``CTRL`` takes effect between edges 40 and 41 (section
+3.1), and sets the enables and the polarity in the same core cycle. Bits
+[7:4] and [8] read back as written, and the other bits as before.
+
+The ``irq`` register is reset to 0 by ``rst_core_n``, and so is ``CTRL[8]``.
+The pin is therefore low during a core reset in either setting, and low
+after it until software writes ``CTRL[8]``. A board that takes ``irq`` into
+an active-low input sees it asserted over that time and must ignore it
+until ``CTRL[8]`` has been written with 1. The table below gives the outcome
+where the polarity meets an event, a clear or a reset.
+
+==========================================  =============================================
+Case                                        Outcome
+==========================================  =============================================
+``CTRL[8]`` flipped in the core cycle in    In the next core cycle the pin shows the old
+which an event is set                       polarity of the state without the event. From
+                                            the cycle after, it shows the new polarity
+                                            with the event
+``CTRL[8]`` flipped in the core cycle of an Cannot occur. An ``EVENT`` clear is a write
+``EVENT`` clear                             frame of its own, and frames are carried out
+                                            one at a time, so the two take effect in
+                                            frame order, each one core cycle ahead of
+                                            the pin
+``CTRL[8]`` flipped with no event enabled   The pin changes level one core cycle after
+                                            the write takes effect
+Enables and polarity written in one frame   Both act in the same core cycle, with no
+                                            cycle of the new enables at the old polarity
+Write frame to ``CTRL`` across a core       Refused (section 3.2). ``CTRL[8]`` stays 0
+reset                                       from the reset, and the pin stays low until a
+                                            repeat of the frame is accepted, which may
+                                            take more than one repeat (section 2.10,
+                                            rule 7). The pin changes one core cycle
+                                            after the accepted write takes effect
+``rst_core_n`` low with ``CTRL[8]`` at 1    The pin goes low with the reset, whatever
+and traffic running                         events are pending. After the reset it stays
+                                            low, active high, until ``CTRL[8]`` is
+                                            written again
+``rst_core_n`` falls with ``CTRL[8]`` at 1  The pin may pulse high once, for less than
+and an enabled event pending                the spread of the core reset tree, because
+                                            ``CTRL[8]`` can be reset before the ``irq``
+                                            register. A board must not take it as an
+                                            edge while the reset is asserted
+``rst_spi_n`` low after edge 40 of a        The write is carried out (section 2.10, rule
+``CTRL`` write frame                        6), and the pin changes one core cycle after
+                                            it, although the status bit reads 0. A
+                                            repeat writes the same value
+``rst_bus_n`` low, or ``rst_spi_n`` low     No effect on ``CTRL`` or the pin. A frame cut
+before edge 40                              before edge 40 is not carried out
 ==========================================  =============================================
 
 5. Resets

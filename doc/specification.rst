@@ -973,18 +973,19 @@ The chip has full scan in three domains. Chains do not cross domains, so no
 lockup latches are needed, and no chain ends on the first flop of a
 synchronizer. The eight chains are listed below.
 
-=====  ===============  ================  ======  =================
-Chain  Scan in          Scan out          Domain  Length (estimate)
-=====  ===============  ================  ======  =================
-0      ``bus_ad[0]``    ``bus_ad[8]``     core    1,030
-1      ``bus_ad[1]``    ``bus_ad[9]``     core    1,030
-2      ``bus_ad[2]``    ``bus_ad[10]``    core    1,030
-3      ``bus_ad[3]``    ``bus_ad[11]``    core    1,030
-4      ``bus_ad[4]``    ``bus_ad[12]``    bus     770
-5      ``bus_ad[5]``    ``bus_ad[13]``    bus     770
-6      ``bus_ad[6]``    ``bus_ad[14]``    bus     770
-7      ``bus_ad[7]``    ``bus_ad[15]``    SPI     70
-=====  ===============  ================  ======  =================
+=====  ===============  ================  ======  ==========  ===============
+Chain  Scan in          Scan out          Domain  Estimate    Routed
+=====  ===============  ================  ======  ==========  ===============
+0      ``bus_ad[0]``    ``bus_ad[8]``     core    1,030       1,112
+1      ``bus_ad[1]``    ``bus_ad[9]``     core    1,030       1,112
+2      ``bus_ad[2]``    ``bus_ad[10]``    core    1,030       1,112 (1,113
+                                                              from 1.3)
+3      ``bus_ad[3]``    ``bus_ad[11]``    core    1,030       1,112
+4      ``bus_ad[4]``    ``bus_ad[12]``    bus     770         880
+5      ``bus_ad[5]``    ``bus_ad[13]``    bus     770         880
+6      ``bus_ad[6]``    ``bus_ad[14]``    bus     770         880
+7      ``bus_ad[7]``    ``bus_ad[15]``    SPI     70          99
+=====  ===============  ================  ======  ==========  ===============
 
 A chain load takes about 52 us at 20 MHz. With ``test_mode`` at 1, each reset
 pad drives its domain's reset directly, the ``spi_cs_n`` reset term is
@@ -1268,7 +1269,8 @@ Joining its clock pin to a leaf of a clock tree now would change the tree,
 add a load to a leaf that may already drive 8 sinks, and spend clock power
 on 63 flops that do nothing. The trees, their skew and the ``[frozen]``
 clock tree check therefore stay those of 1.1. The clock and the reset are
-joined only by the fix that uses the flop.
+joined only by the fix that uses the flop. In release 1.3 one spare flop is
+used (section 15.6), and 62 stay tied.
 
 15.5 Metal-only fix
 -------------------
@@ -1281,13 +1283,18 @@ A fix that uses spares follows these steps on the released routed database:
    cluster's ``sg13g2_tiehi`` and a constant 0 from a tie-low net.
 2. Disconnect each used input from its tie net, and connect the spares'
    inputs and outputs to the fix's nets. A tie net left with no load keeps
-   its tie cell. A used spare flop is renamed to the reference register's
-   name, which changes no mask and lets the equivalence check pair them.
+   its tie cell. Every net that gains a load stays within the fanout limit
+   of 8. A used spare keeps its name. The equivalence check pairs a used
+   spare flop with the reference register by function, and a rename would
+   count in ``[frozen]`` as a removed and an added cell.
 3. Join a spare flop's ``CLK`` to a leaf net of its own register's clock
-   domain, never of another domain. The leaf must drive fewer than 8 sinks,
-   from a ``sg13g2_buf_8``, or from a ``sg13g2_buf_4`` with a branch of at
-   most 150 um (a longer branch on a weaker leaf stretches the edge of its
-   other sinks beyond the tree's 0.17 ns). A register with reset takes
+   domain, never of another domain, and never behind a clock gate. The leaf
+   must drive fewer than 8 sinks, from a ``sg13g2_buf_8`` or
+   ``sg13g2_buf_16``, or from a ``sg13g2_buf_4`` with a branch of at most
+   150 um (a longer branch on a weaker leaf stretches the edge of its other
+   sinks beyond the tree's 0.17 ns). A ``sg13g2_buf_16`` leaf cannot be
+   sized up by metal, so its edge at every sink is read again on the fixed
+   layout and must stay within 0.17 ns. A register with reset takes
    ``RESET_B`` from a net of its domain's reset tree with fewer than 8 loads
    within reach, and a register without reset from the ``sg13g2_tiehi``.
    Where no such leaf or reset net lies within 200 um, the flop cannot be
@@ -1295,13 +1302,105 @@ A fix that uses spares follows these steps on the released routed database:
 4. A used spare flop is in no scan chain. It is stitched into a chain by
    metal (the chain table and the scan shift simulation change with it), or
    it is listed as a register outside scan in the release note.
-5. Route only the changed nets (``global_route -start_incremental``, each
-   touched net's wire destroyed, ``-end_incremental``, ``detailed_route``)
-   with every cell held, and stream the GDS again, which regenerates the
-   metal fill. With no cell added or moved, the base layers and their fill
-   are those of the release, which the ``[frozen]`` keeps ``placement`` and
-   ``base_layers`` show.
+5. Route only the changed nets: the new nets, the release's nets that gain
+   or lose a pin, and the tie nets that lose a load. The router moves the
+   neighbours of any net that it routes, so the routing runs in a session
+   of its own, read from the DEF of the patched database, in which every
+   other net is turned into special wiring with exactly its shapes, and the
+   changed nets alone are routed. Their wiring is then spliced into the
+   patched DEF, where every other net keeps its regular wiring, and the
+   final database is read from that DEF. No held net is ever written back,
+   so none can change, which the ``[frozen]`` count of rerouted nets shows.
+   Where a changed net meets a held wire that it cannot pass, the fix takes
+   its signal from another net of the same function rather than free the
+   held one. Antennas on the changed nets are repaired by the router's
+   layer changes alone, since a diode would be a new cell. The GDS is then
+   streamed again, which regenerates the metal fill. With no cell added or
+   moved, the base layers and their fill are those of the release, which
+   the ``[frozen]`` keeps ``placement`` and ``base_layers`` and a layer by
+   layer comparison of the two GDS files show.
 6. Sign off as for a release, with the changed RTL's synthesis as the
-   reference of the equivalence check, the own clock tree check on the
-   joined leaves, and hold at the fast corner on the other sinks of each
-   joined leaf.
+   reference of the equivalence check. Setup, hold, recovery and removal
+   are read in every mode and corner, before and after, because the joined
+   clock leaf, reset net and scan enable net are routed again and their
+   other sinks move too. The own clock tree check reads the joined leaves,
+   and the scan shift simulation runs on the new chain table.
+
+15.6 Release 1.3 fix
+--------------------
+
+Release 1.3 adds the ``irq`` polarity bit ``CTRL[8]`` (interface
+specification, section 4.2) and sets ``REVISION`` to 0x00000103. Against the
+1.1 synthesis, the 1.3 synthesis changes the function of three register
+inputs (``irq``, ``rd_data[1]`` and ``rd_data[8]``) and adds one register,
+``irq_active_low``. Its cones hold 66 gates, because synthesis restructures
+them, but each change is a small term on nets that the 1.2 netlist already
+has, as listed below. The strobe is the read strobe of the register file,
+high in the core cycle of a read request.
+
+====================  ======================================================
+Register input        1.3 function in terms of 1.2 nets
+====================  ======================================================
+``irq_active_low``    ``req_wdata[8]`` in the cycle of a ``CTRL`` write
+                      (``_10446_`` low), else its own value
+``irq``               1.2 function (net ``net23925``, ahead of the buffer
+                      that drives the long wire to ``irq``) XOR
+                      ``irq_active_low``
+``rd_data[1]``        1.2 input OR (strobe ``net17474`` AND address 0x07,
+                      net ``eco_count_net_229``)
+``rd_data[8]``        1.2 input OR (strobe ``net17474`` AND address 0x01,
+                      net ``_10400_``, AND ``irq_active_low``)
+====================  ======================================================
+
+The fix takes eleven gates and the flop from three clusters, as shown in
+the table below. Cluster 15 lies amid the register file, 8 um from
+``rd_data[1]``, cluster 17 lies 112 um from ``rd_data[8]``, and cluster 57
+between the two, where the term of ``rd_data[8]`` is formed. Every used
+spare lies within the 200 um reach of section 15.2 of a register that its
+cone feeds or is fed from (``ECO_STEP=patch`` of the fix's script prints
+each distance and stops beyond it).
+
+================  ==========  ====================================================
+Spare             Function    Pins
+================  ==========  ====================================================
+spare_15_flop_0   flop        ``D`` from the MUX2, ``Q`` is ``irq_active_low``
+spare_15_mux2_0   MUX2        ``A0`` ``req_wdata[8]``, ``A1`` ``irq_active_low``,
+                              ``S`` ``_10446_``
+spare_15_xor2_0   XOR2        ``A`` ``net23925``, ``B`` ``irq_active_low``,
+                              ``X`` into the buffer of the long wire to ``irq``
+spare_15_inv_0    INV         ``A`` the 1.2 ``rd_data[1]`` input
+spare_15_nand2_0  NAND2       ``A`` strobe, ``B`` address 0x07
+spare_15_nand2_1  NAND2       The two above, ``Y`` into ``rd_data[1]``
+spare_57_nand2_0  NAND2       ``A`` address 0x01, ``B`` ``irq_active_low``
+spare_57_inv_0    INV         The NAND2 above
+spare_57_nand2_1  NAND2       ``A`` strobe, ``B`` the INV above
+spare_17_inv_0    INV         ``A`` the 1.2 ``rd_data[8]`` input
+spare_17_nand2_0  NAND2       The INV above and ``spare_57_nand2_1``, ``Y`` into
+                              the 1.1 sink buffer of ``rd_data[8]``
+================  ==========  ====================================================
+
+The flop's clock comes from ``clknet_leaf_55_clock_region_lower_net_regs``,
+an ungated core leaf of 5 sinks driven by a ``sg13g2_buf_16``, whose nearest
+sink (``pass_q[7]``) lies 167 um from the flop. No core leaf with a free
+sink lies nearer, because the register leaves of the register file all
+drive 8. The flop holds its value through the MUX2, so its own hold path is
+the flop, the MUX2 and back. ``RESET_B`` comes from ``reset_tree_net_114``
+of the core reset tree (5 loads, driven from 86 um), which also resets
+``irq_enable[0]``. The flop is stitched into chain 2 between
+``wb_tag[0][6]`` (position 697) and ``rd_data[1]`` (position 698), which
+stand 14 um and 8 um from it, with ``SCE`` from ``net21794`` (5 loads), so
+chain 2 grows from 1,112 to 1,113 flops. At the fast corner in shift mode
+the clocks of the three flops arrive within 30 ps of each other in 1.2
+(1.253, 1.226 and 1.240 ns at ``wb_tag[0][6]``, ``pass_q[7]`` and
+``rd_data[1]``).
+
+Only the changed nets are routed again (section 15.5, step 5): the eleven
+new nets, the twelve 1.2 nets that gain or lose a pin (the clock leaf, the
+reset net and the scan enable net among them), and the seven tie nets of
+the three clusters that lose a load. Two first choices of a 1.2 net were
+given up because the changed net met a held wire at one of its old pins:
+``net17422`` for the inverted strobe of ``rd_data[8]``, and
+``eco_count_net_224`` for its strobe. ``net17474``, which ``rd_data[1]``
+takes anyway, serves both bits. Only the masks of Metal1 to Metal5 and
+their vias may change. TopMetal1, TopMetal2, their vias and every layer
+below Metal1 stay those of 1.2.
