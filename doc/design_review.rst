@@ -24,6 +24,9 @@ written, worked fifteen cases (DR-42 to DR-56), of which ten were faults
 and five held. A seventh, of the release 1.2 spare clusters (chip
 specification section 15) before their ECO script was written, worked
 eighteen cases (DR-57 to DR-74), of which thirteen were faults and five
+held. An eighth, of the release 1.3 polarity fix on the spares (chip
+specification section 15.6) before its ECO script was written, worked
+twenty-four cases (DR-75 to DR-98), of which eighteen were faults and six
 held. Every fix is now part of the specification, the constraints, the flow
 or the ECO patches and scripts.
 
@@ -386,6 +389,109 @@ DR-73  Hold at fast of a fix: a NAND2 detour of 250    holds     None           
 DR-74  IR drop and density: a cluster leaks 8.27 nW    holds     None                                  Sign-off IR and power on 1.2; DRC of
        at slow and never switches, and its 191 um2 is                                                  the GDS
        under 0.5 % of a 200 um density window
+DR-75  The terms of chip 15.6, worked through:         holds     None                                  Sign-off equivalence of the 1.3
+       ``irq`` takes ``net23925`` XOR                                                                  layout with the 1.3 synthesis
+       ``irq_active_low`` ahead of the ``irq``
+       register, and each read bit takes its 1.2
+       input OR the strobe AND its address term,
+       which turns 0x0101 into 0x0103 and adds
+       ``CTRL[8]``
+DR-76  The gate map named functions but no pins. A     Low       Chip 15.6 gives every pin, and the    Sign-off equivalence; the map report
+       MUX2 with ``A0`` and ``A1`` swapped, or a                 fix's gate map lists each pin with    of the fix (runs/eco_irq.rst)
+       swapped inverted input, breaks                            its net
+       ``irq_active_low`` or ``rd_data[8]``
+DR-77  ``CTRL[8]`` flipped in the core cycle in which  holds     None                                  Bench run irq_polarity; sign-off
+       an event is set, enables and polarity in one                                                    equivalence
+       frame, and a flip against an ``EVENT`` clear,
+       which cannot meet it because each write is a
+       frame of its own
+DR-78  Interface 4.2 missed a ``CTRL`` write whose     Low       Rows added and reworded (interface    Specification text; bench run
+       frame ``rst_spi_n`` cuts after edge 40, which             4.2)                                  irq_polarity
+       is carried out with status 0, and a repeat
+       after a core reset may itself be refused
+DR-79  The pin table still called ``irq`` active high  Low       Pin entry gives the polarity set by   Specification text
+                                                                 ``CTRL[8]`` (interface 1)
+DR-80  1.2 software that writes ones to unused         Low       Unlisted bits must be written 0       Specification text; release note of
+       ``CTRL`` bits inverts the pin on 1.3                      (interface 4); the release note says  1.3
+                                                                 so
+DR-81  ``rst_core_n`` low in mid-traffic with          holds     None                                  Bench run irq_polarity
+       ``CTRL[8]`` at 1: the pin goes low with the
+       reset and stays low, active high, until
+       ``CTRL[8]`` is written again
+DR-82  At the fall of ``rst_core_n`` with ``CTRL[8]``  Low       Interface 4.2 states the pulse and    Specification text; reset arrival
+       at 1 and an enabled event, ``irq_active_low``             that a board must not take it as an   spread read from the 1.3 sign-off
+       may be reset before the ``irq`` register,                 edge while the reset is asserted      timing (runs/eco_irq.rst)
+       which then loads 1 at a core edge: a pulse
+       high for up to the reset tree's spread, not
+       possible in 1.2
+DR-83  The flop's clock leaf is a ``sg13g2_buf_16``    Medium    Step 3 admits a ``sg13g2_buf_16``     Own clock tree check and sign-off
+       with a 167 um branch, which chip 15.5 step 3              leaf, whose edge at every sink is     clock slew on the 1.3 layout
+       did not allow, and a ``sg13g2_buf_16`` cannot             read again on the fixed layout
+       be sized up by metal                                      against 0.17 ns (chip 15.5)
+DR-84  Clock choice: the ungated leaf with the MUX2    holds     None                                  Sign-off hold at fast in every mode;
+       hold loop rather than a gated leaf, since                                                       equivalence
+       ``irq_enable`` uses no clock gate and a gate
+       copy drives its flops directly
+DR-85  The whole clock leaf, reset net and scan        Medium    Step 6 reads setup, hold, recovery    Sign-off timing of 1.2 and 1.3; the
+       enable net are routed again, so their other               and removal in every mode and corner  leaf's sink arrivals in
+       sinks move and the 1.2 arrivals no longer                 before and after (chip 15.5)          runs/eco_irq.rst
+       apply; step 6 read only hold on the leaf
+DR-86  Holding every other net as special wiring was   Medium    Step 5 describes the scratch          Sign-off frozen (nets rerouted 30,
+       not in chip 15.5, and its undo was not stated.            session, the splice into the patched  every other net unchanged), DRC and
+       A held wire cannot yield, so a changed net may            DEF, in which no held net is written  LVS
+       find no route                                             back, and a changed net that meets a
+                                                                 held wire takes its signal from a
+                                                                 net of the same function (chip 15.5,
+                                                                 15.6)
+DR-87  ``reset_tree_net_114`` and ``net21794`` go      holds     None                                  Sign-off recovery, removal and
+       from 5 to 6 loads, in the core domain                                                           fanout; own reset-x
+DR-88  Shift hold at fast on the two new scan hops,    Medium    The hops are read at sign-off; a      Sign-off hold in ``shift`` at fast;
+       into the flop from ``wb_tag[0][6]`` and from              failing hop would take the flop to    scan shift simulation of chain 2 at
+       it into ``rd_data[1]``, was not given, and no             another chain position or out of      1,113 flops
+       delay cell can be added                                   scan (chip 15.5 step 4)
+DR-89  Chip 12.1 gave estimated chain lengths only,    Low       Chip 12.1 gives the routed lengths    Own layout check and scan shift on
+       and chip 15.4 counted 63 spare flops unclocked            with chain 2 at 1,113 from 1.3, chip  the 1.3 layout
+                                                                 15.4 counts 62 tied and one used;
+                                                                 the layout check counts used spare
+                                                                 flops apart
+DR-90  Chip 15.5 step 2 renamed a used spare flop      Medium    One rule: the name is kept, since     Sign-off equivalence of the 1.3
+       while chip 15.6 kept the name. A check that               the equivalence check pairs           layout; frozen placement
+       pairs by name cannot pair ``spare_15_flop_0``,            registers by function and a rename
+       and a rename meets the ``[frozen]`` exceptions            would count as a removed and an
+                                                                 added cell (chip 15.5 step 2)
+DR-91  ``req_wdata[8]`` from the SPI domain now        Medium    The SPI request fields' qualified     Sign-off crossings; setup at slow on
+       reaches a new core register through the MUX2,             entry names ``req_wdata`` as a        the SPI to core bound
+       a crossing the plan did not list, and the                 whole, so it takes the new
+       register is named ``spare_*``                             destination; the flop is no longer
+                                                                 an unclocked spare pin
+DR-92  The tie nets of the used clusters only lose     holds     None                                  Map report of the fix; sign-off
+       loads, and a tie cell left with no load keeps                                                   fanout and LVS
+       its cell
+DR-93  Most nets that gain a load had no count, the    Medium    The fix's map report lists every      Map report (runs/eco_irq.rst);
+       read strobe ``net17474`` among them                       changed net's loads before and        sign-off fanout and capacitance
+                                                                 after, each at most 8, and the patch
+                                                                 stops beyond it
+DR-94  No wire length was given for the new nets and   Low       The finish step reports the routed    Sign-off setup at slow and slew on
+       the two-gate detours, while chip 15.2 covers              length of every changed net           the changed nets; net report
+       one spare gate in a path                                                                        (runs/eco_irq.rst)
+DR-95  A long rerouted net can break the antenna       Low       The route step stops on any antenna   Sign-off antenna check; make
+       rule, and the usual repair adds a diode                   marker of a changed net, so repair    strict-antenna on the 1.3 GDS
+                                                                 is by layer changes only (chip 15.5
+                                                                 step 5)
+DR-96  No ``[frozen]`` table was given for 1.3         Medium    Keeps ports, pins, pin order,         Sign-off frozen and goals on 1.3
+                                                                 outline, placement, base layers and
+                                                                 clock tree, except the used flop,
+                                                                 the one new sink of the clock tree;
+                                                                 logic is left to the equivalence
+                                                                 check
+DR-97  The masks expected to change were not listed    Low       Chip 15.6 lists them, and a layer by  Own mask list (make
+                                                                 layer XOR of the 1.2 and 1.3 GDS      eco-irq-mask-list)
+                                                                 fails on any layer below Metal1
+DR-98  No bench change was planned, and the 1.2 bench  Medium    Bench patch of 1.3 with directed      Bench on the 1.3 RTL and both
+       expects 0x00000101 and ``CTRL[8]`` at 0                   runs for each row of interface 4.2,   netlists; mutants
+                                                                 the model's pin following
+                                                                 ``CTRL[8]``
+
 =====  ==============================================  ========  ====================================  ====================================
 
 
