@@ -337,3 +337,4 @@ test-strict-antenna:
 
 include eco/count/eco.mk
 include eco/spare/eco.mk
+include eco/irq/eco.mk

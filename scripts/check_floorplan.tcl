@@ -362,26 +362,42 @@ foreach row [list $upper $lower] {
 # Scan
 # ----------------------------------------------------------------------------
 
-# Spare flops have their scan pins tied and are in no chain.
+# Spare flops have their scan pins tied and are in no chain. A spare flop
+# that a fix uses has its clock joined and must be stitched into a chain.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [[$other getInst] getMaster] eq [[ord::get_db] findMaster sg13g2_tielo]} {
+      return 1
+    }
+  }
+  return 0
+}
 set plain 0
 set scan  0
 set spare 0
+set used  0
 set stitched 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match spare_* [$inst getName]]} {
     if {[string match sg13g2_*df* $master]} {
-      incr spare
-      set enable [[$inst findITerm SCE] getNet]
-      set tied 0
-      if {$enable ne "NULL"} {
-        foreach iterm [$enable getITerms] {
-          if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster sg13g2_tielo]} {
-            set tied 1
+      set clock [$inst findITerm CLK]
+      if {[$clock getNet] ne "NULL" && ![tied_low $clock]} {
+        incr used
+        foreach pin {SCD SCE} {
+          set iterm [$inst findITerm $pin]
+          if {[$iterm getNet] eq "NULL" || [tied_low $iterm]} {
+            fault "used spare flop [$inst getName] has $pin tied or open, so it is in no chain"
           }
         }
+        continue
       }
-      if {!$tied} {
+      incr spare
+      if {![tied_low [$inst findITerm SCE]]} {
         fault "spare flop [$inst getName] has its scan enable not tied low"
       }
     }
@@ -394,7 +410,7 @@ foreach inst $cells {
     incr plain
   }
 }
-puts "scan flops $scan, plain flops $plain, with scan data connected $stitched, spare flops $spare"
+puts "scan flops $scan, plain flops $plain, with scan data connected $stitched, spare flops $spare, used spare flops $used"
 if {$plain > 0} {
   fault "$plain flops are not scan flops"
 }

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 
 # Every release is built; RELEASES names those that are judged.
-releases=${RELEASES:-1.0 1.1 1.2}
+releases=${RELEASES:-1.0 1.1 1.2 1.3}
 judged() {
   case " $releases " in
     *" $1 "*) return 0 ;;
@@ -182,10 +182,15 @@ fi
 # Release 1.2: spare clusters on the 1.1 database
 # ----------------------------------------------------------------------------
 
+irq_layout=0
 if [ "$eco_layout" -eq 1 ]; then
   if wait "$spare_job"; then
     spare_layout=1
     echo "PASS eco_spare layout" | tee -a "$summary"
+    # The 1.3 fix needs only the 1.2 layout, so it is built while the
+    # command judges 1.2.
+    make eco-irq PNR="$pnr" THREADS="$threads" > "$logs/eco_irq.log" 2>&1 &
+    irq_job=$!
   else
     tail -n 20 "$logs/eco_spare.log"
     echo "FAIL eco_spare layout (log $logs/eco_spare.log)" | tee -a "$summary"
@@ -219,6 +224,52 @@ if [ "$spare_layout" -eq 1 ] && judged 1.2; then
   step spare_reset_x          make reset-x
   make worst-paths > "$logs/spare_worst_paths.log" 2>&1 \
     || { echo "FAIL worst paths of the spare layout (log $logs/spare_worst_paths.log)" | tee -a "$summary"; failed=$((failed + 1)); }
+fi
+
+# ----------------------------------------------------------------------------
+# Release 1.3: the interrupt polarity fix on the 1.2 spares
+# ----------------------------------------------------------------------------
+
+if [ "$spare_layout" -eq 1 ]; then
+  if wait "$irq_job"; then
+    irq_layout=1
+    echo "PASS eco_irq layout" | tee -a "$summary"
+  else
+    tail -n 20 "$logs/eco_irq.log"
+    echo "FAIL eco_irq layout (log $logs/eco_irq.log)" | tee -a "$summary"
+    failed=$((failed + 1))
+  fi
+fi
+if [ "$irq_layout" -eq 1 ] && judged 1.3; then
+  irq_pnr=build/eco_irq/pnr
+  irq_out=build/signoff/zlin_l2vc-irq-workload
+  irq_bist=build/signoff/zlin_l2vc-irq-bist
+  signoff run signoff/zlin_l2vc-irq.toml -j "$threads" --out "$irq_out" 2>&1 | tee "$logs/signoff_irq.log"
+  signoff run signoff/zlin_l2vc-irq.toml -D workload=bist --only power,ir -j "$threads" --out "$irq_bist" \
+    2>&1 | tee "$logs/signoff_irq_bist.log"
+  irq_verdict=$(tail -n 1 "$logs/signoff_irq.log")
+  echo "signoff irq: $irq_verdict" | tee -a "$summary"
+  irq_bist_verdict=$(tail -n 1 "$logs/signoff_irq_bist.log")
+  echo "signoff irq bist: $irq_bist_verdict" | tee -a "$summary"
+  verdict_ok "$irq_verdict" || failed=$((failed + 1))
+  bist_ok "$irq_bist_verdict" || failed=$((failed + 1))
+
+  # Own checks of the 1.3 layout, with its own chain table
+  export PNR="$irq_pnr" SIGNOFF_OUT="$irq_out" BIST_OUT="$irq_bist" CHAINS="$irq_pnr/reports/chains.rpt"
+  step irq_utilization      make eco-irq-check-layout
+  step irq_distance         make eco-irq-distance
+  step irq_distance_cases   make test-eco-irq-distance
+  step irq_clock_tree       make clock-tree
+  step irq_clock_cell_drop  make clock-cell-drop
+  step irq_ir_maps          make ir-maps IR_PREFIX=irq_
+  step irq_bus_transition   make bus-transition BUS_SDC_DIR=eco/count/constraints BUS_EDGES=bounded
+  step irq_scan_shift       make scan-shift
+  step irq_scan_shift_stale make eco-irq-stale-chains
+  step irq_reset_x          make reset-x
+  step irq_mask_list        make eco-irq-mask-list
+  step irq_strict_antenna   make strict-antenna STRICT_GDS="$irq_pnr/zlin_l2vc.gds" STRICT_OUT=build/strict_antenna_irq
+  make worst-paths > "$logs/irq_worst_paths.log" 2>&1 \
+    || { echo "FAIL worst paths of the 1.3 layout (log $logs/irq_worst_paths.log)" | tee -a "$summary"; failed=$((failed + 1)); }
 fi
 
 echo "own checks: $passed passed, $open open, $failed failed" | tee -a "$summary"

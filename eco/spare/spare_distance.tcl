@@ -56,12 +56,35 @@ proc center {inst} {
 
 # Spares are named spare_<cluster>_<cell>, and every cluster holds the
 # same cells.
+# A spare that a fix uses has a pin on a net other than its cluster's tie
+# nets. It is counted out of its cluster, and a used flop counts as a
+# register.
+proc used {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![string match spare_*_low_* [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set clusters [dict create]
+set used_cells [dict create]
 set registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[regexp {^spare_(\d+)_} $name -> index]} {
+    if {[used $inst]} {
+      dict incr used_cells $index
+      if {[string match sg13g2_*df* $master]} {
+        lappend registers [list $name {*}[center $inst]]
+      }
+      continue
+    }
     if {![$inst isDoNotTouch]} {
       fault "spare $name is not dont-touch"
     }
@@ -80,7 +103,9 @@ if {[llength $registers] == 0} {
   fault "no register in $database"
   finish
 }
-set sizes [lsort -unique [lmap {index cells} $clusters {llength $cells}]]
+set sizes [lsort -unique [lmap {index cells} $clusters {
+  expr {[llength $cells] + ([dict exists $used_cells $index] ? [dict get $used_cells $index] : 0)}
+}]]
 if {[llength $sizes] != 1} {
   fault "clusters differ in size ([join $sizes {, }] cells)"
 }
@@ -144,6 +169,10 @@ set handle [open $report a]
 puts $handle [format "%-34s %s" "database" $database]
 puts $handle [format "%-34s %d" "clusters" [dict size $clusters]]
 puts $handle [format "%-34s %s" "cells per cluster" [join $sizes {, }]]
+puts $handle [format "%-34s %d" "used spares" [tcl::mathop::+ 0 {*}[dict values $used_cells]]]
+dict for {index count} $used_cells {
+  puts $handle [format "%-34s %d" "  used in cluster $index" $count]
+}
 puts $handle [format "%-34s %d" "registers" [llength $registers]]
 puts $handle [format "%-34s %.1f um (%s)" "farthest register" $worst $worst_name]
 puts $handle [format "%-34s %.0f um" "limit" $reach_limit]
