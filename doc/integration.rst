@@ -186,8 +186,18 @@ the board must always drive.
 6.3 Other pins
 --------------
 
-``spi_miso`` is released while ``spi_cs_n`` is high. ``irq`` is a driven,
-active-high level output, low while the core is in reset.
+``spi_miso`` is released while ``spi_cs_n`` is high. ``irq`` is a driven
+level output, low while the core is in reset. It is active high up to
+release 1.2. From release 1.3, ``CTRL[8]`` selects its polarity and resets
+to 0, active high (interface specification, section 4.2). The pin is
+therefore low during a core reset and after it until software writes
+``CTRL[8]``, so a board that takes ``irq`` into an active-low input sees an
+interrupt over that time and must ignore the pin until ``CTRL[8]`` has been
+written with 1. At the fall of ``rst_core_n`` with ``CTRL[8]`` at 1 and an
+enabled event pending, the pin may pulse high once for less than the core
+reset tree's spread, which a board must not take as an edge. Software
+written for 1.2 must write 0 to the unused bits of ``CTRL``, since a 1 in
+bit 8 makes the pin active low on 1.3.
 
 
 7. Test
@@ -225,8 +235,13 @@ Chain  Scan in          Scan out          Clock         Flops   Wire (mm)
 7      ``bus_ad[7]``    ``bus_ad[15]``    ``spi_sck``   99      8.0
 =====  ===============  ================  ============  ======  ============
 
-The chains hold all 7,187 flops. A load of the longest chain takes 1,112
-shifts, or 55.6 us at 20 MHz. Chains do not cross domains, so each chain
+Up to release 1.2 the chains hold all 7,187 flops, and a load of the
+longest chain takes 1,112 shifts, or 55.6 us at 20 MHz. From release 1.3,
+chain 2 holds 1,113 flops, with the used spare flop ``spare_15_flop_0``
+(``CTRL[8]``) at position 698 between ``wb_tag[0][6]`` and ``rd_data[1]``,
+so the chains hold 7,188 flops and a load takes 1,113 shifts (55.65 us).
+The chain table of each release comes from its layout, and for 1.3 from
+the fix's own table (``chains.rpt``). Chains do not cross domains, so each chain
 shifts on its own clock and needs no lockup latch. Each chain enters
 through a delay cell beside its first flop, which holds the scan-in pad's
 edge clear of the flop's clock in shift.
@@ -319,6 +334,13 @@ or to the cluster's tie-high cell, renames it to the register it stands
 for, and routes only the changed nets, as section 15.5 of the chip
 specification gives. The 63 spare clock pins appear as unclocked register
 pins in a timing report of the 1.2 netlist.
+
+Release 1.3 uses eleven gates and one flop from clusters 15, 17 and 57 for
+the ``irq`` polarity bit (chip specification, section 15.6). The used
+spares keep their names. ``spare_15_flop_0`` is clocked from the core leaf
+``clknet_leaf_55_clock_region_lower_net_regs``, reset from the core reset
+tree and stitched into chain 2, so 62 spare flop clock pins stay unclocked
+in 1.3. The other 996 spares stay as in 1.2.
 
 
 10. Open items

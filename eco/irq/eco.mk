@@ -10,7 +10,8 @@ IRQ_PNR    := $(IRQ_DIR)/pnr
 IRQ_START  ?= build/eco_spare/pnr
 
 .PHONY: eco-irq-copy eco-irq-synth eco-irq-cone eco-irq eco-irq-layout eco-irq-bench eco-irq-check-layout \
-        eco-irq-distance test-eco-irq-distance eco-irq-stale-chains eco-irq-mask-list
+        eco-irq-distance test-eco-irq-distance eco-irq-stale-chains eco-irq-mask-list \
+        eco-irq-picture eco-irq-picture-stage test-mask-list eco-irq-paths
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -121,7 +122,31 @@ eco-irq-stale-chains:
 # fails it
 MASK_OUT ?= $(IRQ_DIR)/masks
 
+test-mask-list:
+	bash scripts/test_mask_list.sh $(IRQ_DIR)/mask_cases
+
 eco-irq-mask-list:
 	@mkdir -p $(MASK_OUT)
 	klayout -b -r scripts/mask_list.py -rd old=$(IRQ_START)/zlin_l2vc.gds -rd new=$(IRQ_PNR)/zlin_l2vc.gds \
 	  -rd out=$(MASK_OUT) -rd threads=4
+
+# The fix region with the used spares and the changed nets
+eco-irq-picture:
+	$(MAKE) --no-print-directory eco-irq-picture-stage PNR=$(IRQ_PNR)
+
+eco-irq-picture-stage:
+	$(call stage,eco_irq_picture,$(OPENROAD) eco/irq/picture.tcl,eco/irq/picture.tcl eco/irq/patch.tcl $(PNR)/eco_irq.stamp)
+
+# Timing of the fix's pins, the joined leaf's sinks and the reset arrivals in
+# every mode and corner, on a sign-off run's parasitics
+PATHS_DB  ?= $(IRQ_PNR)/6_final.odb
+PATHS_OUT ?= $(IRQ_DIR)/paths
+
+eco-irq-paths:
+	@mkdir -p $(PATHS_OUT)
+	@for mode in func shift bist; do for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  ODB=$(PATHS_DB) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef MODE=$$mode CORNER=$$corner \
+	    SDC_DIR=eco/count/constraints REPORT=$(PATHS_OUT)/$${mode}_$$corner.rpt \
+	    $(OPENROAD) eco/irq/paths.tcl > $(PATHS_OUT)/$${mode}_$$corner.log 2>&1 || \
+	    { tail -5 $(PATHS_OUT)/$${mode}_$$corner.log; exit 1; }; \
+	done; done; echo "eco-irq-paths: 9 reports in $(PATHS_OUT)"
