@@ -32,6 +32,7 @@ step function signoff run signoff/zlin_l2vc.toml --only "${CI_FUNCTION:-lock,des
 step eco_bench make eco-count-bench THREADS="$threads"
 step eco_saturate make eco-count-saturate
 step eco_proof make eco-count-proof
+step eco_irq_bench make eco-irq-bench THREADS="$threads"
 
 # Flow through global placement, with its own stop conditions
 step flow make ci-flow THREADS="$threads"

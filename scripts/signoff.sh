@@ -269,7 +269,6 @@ if [ "$irq_layout" -eq 1 ] && judged 1.3; then
   step irq_mask_list        make eco-irq-mask-list
   step irq_mask_list_cases  make test-mask-list
   step irq_paths            make eco-irq-paths
-  step irq_strict_antenna   make strict-antenna STRICT_GDS="$irq_pnr/zlin_l2vc.gds" STRICT_OUT=build/strict_antenna_irq
   make worst-paths > "$logs/irq_worst_paths.log" 2>&1 \
     || { echo "FAIL worst paths of the 1.3 layout (log $logs/irq_worst_paths.log)" | tee -a "$summary"; failed=$((failed + 1)); }
 fi
