@@ -667,3 +667,52 @@ DR-74  IR 0.182 % and 0.275 %, power 144.49 and 144.21 mW as in 1.1;
 
 DR-58 to DR-60, DR-64 and DR-73 are covered by the specification alone,
 because no metal-only fix has used a spare yet.
+
+The findings of the eighth review are covered by the release 1.3 runs (run
+39 and trials I1 to I3), with the results below.
+
+=====  ===============================================================
+ID     Result of its covering run
+=====  ===============================================================
+DR-75  Equivalence against the 1.3 synthesis passes, the used flop
+       paired with ``irq_active_low`` (run 39)
+DR-76  Patch step's map report lists every pin and net; equivalence
+       passes (run 39)
+DR-77  Run spi (polarity cases) passes on the 1.3 RTL and both
+       netlists, fails on the 1.1 RTL
+DR-78  Interface 4.2 rows; run spi's cases of a ``CTRL`` write across a
+       core reset and through ``rst_spi_n`` past edge 40
+DR-79  Interface 1 pin table
+DR-80  Interface 4 and release note 1.3
+DR-81  Run spi's core reset in mid-traffic with ``CTRL[8]`` at 1
+DR-82  Reset arrival at slow: flop 5.844 ns, ``irq`` 6.052 ns, cone
+       5.804 to 5.842 ns, spread 0.248 ns (runs/eco_irq.rst)
+DR-83  Leaf 55's sinks at 1.196 to 1.374 ns fast; clock slew 143.0 ps
+       and the own clock tree check pass (run 39)
+DR-84  Hold at fast on the flop's ``D`` 0.354 ns (every mode); the
+       MUX2 loop on one clock pin
+DR-85  Every mode and corner equal to 1.2 at the worst paths; leaf 55's
+       sinks move by at most 23 ps (runs/eco_irq.rst, section 3)
+DR-86  Frozen 8 of 8, 30 nets rerouted (goal 30); DRC 0, LVS 27 of 27
+       (run 39)
+DR-87  Recovery and removal pass; ``reset-x`` passes on the 1.3
+       netlist
+DR-88  Shift hold at fast 0.220 ns into the flop and 0.183 ns into
+       ``rd_data[1]``; scan shift passes with chain 2 at 1,113
+DR-89  Layout check: 62 spare flops, 1 used; scan shift: 62 outside the
+       chains
+DR-90  Names kept; equivalence pairs the flop (run 39)
+DR-91  Crossings 17 of 17 (run 39)
+DR-92  Map report: tie nets from 7 to between 0 and 6 loads; fanout
+       and LVS pass (run 39)
+DR-93  Map report: every changed net at most 6 loads after the fix
+DR-94  Net report: longest new net 475.7 um (``eco_irq_ctrl_read_n``);
+       setup at slow 3.810 ns on ``rd_data[8]``
+DR-95  Route step's antenna check clean; sign-off antennas pass;
+       strict deck marks only the 1.2 net (``net23478``)
+DR-96  Frozen 8 of 8 with the flop excepted from the clock tree (run 39)
+DR-97  Mask list: Metal1 to Metal5 and Via1 to Via4 only, 0 of 20
+       front-end layers changed
+DR-98  Bench 12 of 12 on the 1.3 RTL; gate simulations and mutants in
+       run 39
+=====  ===============================================================

@@ -442,44 +442,44 @@ an active-low input sees it asserted over that time and must ignore it
 until ``CTRL[8]`` has been written with 1. The table below gives the outcome
 where the polarity meets an event, a clear or a reset.
 
-==========================================  =============================================
-Case                                        Outcome
-==========================================  =============================================
-``CTRL[8]`` flipped in the core cycle in    In the next core cycle the pin shows the old
-which an event is set                       polarity of the state without the event. From
-                                            the cycle after, it shows the new polarity
-                                            with the event
-``CTRL[8]`` flipped in the core cycle of an Cannot occur. An ``EVENT`` clear is a write
-``EVENT`` clear                             frame of its own, and frames are carried out
-                                            one at a time, so the two take effect in
-                                            frame order, each one core cycle ahead of
-                                            the pin
-``CTRL[8]`` flipped with no event enabled   The pin changes level one core cycle after
-                                            the write takes effect
-Enables and polarity written in one frame   Both act in the same core cycle, with no
-                                            cycle of the new enables at the old polarity
-Write frame to ``CTRL`` across a core       Refused (section 3.2). ``CTRL[8]`` stays 0
-reset                                       from the reset, and the pin stays low until a
-                                            repeat of the frame is accepted, which may
-                                            take more than one repeat (section 2.10,
-                                            rule 7). The pin changes one core cycle
-                                            after the accepted write takes effect
-``rst_core_n`` low with ``CTRL[8]`` at 1    The pin goes low with the reset, whatever
-and traffic running                         events are pending. After the reset it stays
-                                            low, active high, until ``CTRL[8]`` is
-                                            written again
-``rst_core_n`` falls with ``CTRL[8]`` at 1  The pin may pulse high once, for less than
-and an enabled event pending                the spread of the core reset tree, because
-                                            ``CTRL[8]`` can be reset before the ``irq``
-                                            register. A board must not take it as an
-                                            edge while the reset is asserted
-``rst_spi_n`` low after edge 40 of a        The write is carried out (section 2.10, rule
-``CTRL`` write frame                        6), and the pin changes one core cycle after
-                                            it, although the status bit reads 0. A
-                                            repeat writes the same value
-``rst_bus_n`` low, or ``rst_spi_n`` low     No effect on ``CTRL`` or the pin. A frame cut
-before edge 40                              before edge 40 is not carried out
-==========================================  =============================================
+=============================================  =============================================
+Case                                           Outcome
+=============================================  =============================================
+``CTRL[8]`` flipped in the core cycle in       In the next core cycle the pin shows the old
+which an event is set                          polarity of the state without the event. From
+                                               the cycle after, it shows the new polarity
+                                               with the event
+``CTRL[8]`` flipped in the core cycle of an    Cannot occur. An ``EVENT`` clear is a write
+``EVENT`` clear                                frame of its own, and frames are carried out
+                                               one at a time, so the two take effect in
+                                               frame order, each one core cycle ahead of
+                                               the pin
+``CTRL[8]`` flipped with no event enabled      The pin changes level one core cycle after
+                                               the write takes effect
+Enables and polarity written in one frame      Both act in the same core cycle, with no
+                                               cycle of the new enables at the old polarity
+Write frame to ``CTRL`` across a core          Refused (section 3.2). ``CTRL[8]`` stays 0
+reset                                          from the reset, and the pin stays low until a
+                                               repeat of the frame is accepted, which may
+                                               take more than one repeat (section 2.10,
+                                               rule 7). The pin changes one core cycle
+                                               after the accepted write takes effect
+``rst_core_n`` low with ``CTRL[8]`` at 1       The pin goes low with the reset, whatever
+and traffic running                            events are pending. After the reset it stays
+                                               low, active high, until ``CTRL[8]`` is
+                                               written again
+``rst_core_n`` falls with ``CTRL[8]`` at 1     The pin may pulse high once, for less than
+and an enabled event pending                   the spread of the core reset tree, because
+                                               ``CTRL[8]`` can be reset before the ``irq``
+                                               register. A board must not take it as an
+                                               edge while the reset is asserted
+``rst_spi_n`` low after edge 40 of a           The write is carried out (section 2.10, rule
+``CTRL`` write frame                           6), and the pin changes one core cycle after
+                                               it, although the status bit reads 0. A
+                                               repeat writes the same value
+``rst_bus_n`` low, or ``rst_spi_n`` low        No effect on ``CTRL`` or the pin. A frame cut
+before edge 40                                 before edge 40 is not carried out
+=============================================  =============================================
 
 5. Resets
 =========

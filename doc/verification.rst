@@ -527,3 +527,65 @@ Check                     Fails when                                            
 The layout check counts spare flops apart from the scan flops of the chains
 and fails on a spare flop whose scan enable is not held by a tie-low cell
 (case ``floorplan_spare_scan``).
+
+11. Release 1.3
+===============
+
+Release 1.3 adds the ``irq`` polarity bit ``CTRL[8]`` and sets ``REVISION``
+to 0x00000103 (interface specification section 4.2). The bench for it is
+the 1.1 bench with the patch of ``eco/irq/tb.patch``, which ``make
+eco-irq-copy`` applies after the 1.1 patches. The locked limit allows
+twelve bench runs, so the polarity cases run after the SPI cases in the spi
+run, which then takes about 30 s on the RTL. The model's pin follows
+``CTRL[8]`` in every run, and every core cycle of the pin is checked against
+it, with one level allowed only in the cycles where the model cannot tell
+the order of two events. The directed cases are listed below.
+
+==========================================  ============================================
+Case                                        Checked
+==========================================  ============================================
+``REVISION`` and ``CTRL`` read-back         0x00000103 at 0x07, ``CTRL[8]`` and
+                                            ``CTRL[7:4]`` as written, other bits 0
+Polarity with no event enabled              The pin level one core cycle after the write
+Events and enables, both polarities         Each ``EVENT`` bit with its enable, asserted
+                                            high or low
+``EVENT`` write-one-to-clear, both          The pin returns to its idle level
+``EVENT`` clear and ``CTRL`` write in       Each takes effect in its own frame's window,
+back-to-back frames                         in frame order
+Enables and polarity in one frame           No cycle of the new enables at the old
+                                            polarity, with the clocks locked
+``CTRL[8]`` flipped in the event's core     The old level for one cycle, then the new
+cycle                                       polarity with the event
+``rst_core_n`` in mid-traffic with          The pin low during and after the reset,
+``CTRL[8]`` at 1, with and without events   ``CTRL[8]`` reads 0, the first frame refused
+``CTRL`` write across a core reset          Refused, ``CTRL[8]`` stays 0 until a repeat
+                                            is accepted
+``rst_bus_n``, ``rst_spi_n``                ``CTRL`` and the pin unchanged, a write past
+                                            edge 40 carried out through ``rst_spi_n``
+Random traffic                              ``CTRL`` and ``EVENT`` written at random
+                                            times, the pin against the model
+==========================================  ============================================
+
+On the 1.1 RTL, whose ``CTRL[8]`` reads 0 and whose pin is always active
+high, the polarity cases fail, and the other runs pass. The pulse that interface section 4.2 allows at the
+fall of ``rst_core_n`` lies within the reset tree's spread (0.248 ns at the
+slow corner, runs/eco_irq.rst) and is not simulated, since the bench has no
+delays. The netlists run the same twelve runs in sign-off's gate
+simulations. The own checks of section 7 run on the 1.3 netlist and layout
+with its own chain table, and three are added.
+
+=========================  ====================================================  ============================
+Check                      Fails when                                            Bad cases
+=========================  ====================================================  ============================
+``eco-irq-stale-chains``   The 1.2 chain table does not fail the scan shift      The check itself is the bad
+                           simulation of the 1.3 netlist in chain 2 alone        case of ``scan-shift``
+``eco-irq-mask-list``      A layer below Metal1, fill included, differs          ``test-mask-list``, 13 cases
+                           between the 1.2 and 1.3 GDS, the top cells differ,
+                           or a file cannot be read
+``eco-irq-distance``       As ``eco-spare-distance``, with used spares counted   ``test-eco-irq-distance``,
+                           out of their clusters and a used flop counted as a    5 cases (a spare removed
+                           register                                              added)
+=========================  ====================================================  ============================
+
+The layout check counts used spare flops apart and fails on one whose scan
+data or scan enable is tied or open (case ``floorplan_used_spare_scan``).

@@ -118,6 +118,9 @@ Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold
      checkout (release 1.2)    1.2, GDS,                                    +0.148 slow                         53.8 % util.
                                sign-off, 1.2
                                release run
+39   commit f528a33 on run     1.3 fix (trial    +0.082         0.000       +0.074 fast   0         0         0.826 mm2,
+     38's build (release 1.3)  I3), sign-off                                +0.148 slow                         53.8 % util.
+                               with --record
 ===  ========================  ================  =============  ==========  ============  ========  ========  ==============
 
 Runs 6 to 11 continue from a placement of run 4's netlist through scan
@@ -235,6 +238,7 @@ eco_count.rst               Release 1.1, the counter ECO (trials E1 to E6, runs 
 signoff_36.rst              Releases 1.0 and 1.1 from one clean checkout (run 36)
 eco_spare.rst               Release 1.2, the spare clusters (trials S1 to S6, run 37)
 signoff_38.rst              Releases 1.0, 1.1 and 1.2 from one clean checkout (run 38)
+eco_irq.rst                 Release 1.3, the metal-only polarity fix (trials I1 to I3, run 39)
 ==========================  ==========================================================
 
 3. Pictures
@@ -242,7 +246,8 @@ signoff_38.rst              Releases 1.0, 1.1 and 1.2 from one clean checkout (r
 
 routed.png shows the routed chip of runs 29 to 32 (one GDS), eco_count_region.png
 the cells that release 1.1 adds (run 33), eco_spare_core.png the core of
-release 1.2 with its spare cells marked (run 37), and congestion.png the routing
+release 1.2 with its spare cells marked (run 37), eco_irq_region.png the
+spares and nets of the release 1.3 fix (run 39), and congestion.png the routing
 congestion of the first global route of run 17's placement (clock nets left
 for their trees), which had no overflow on any layer: Metal2 17.4 %, Metal3
 20.4 %, Metal4 3.9 % and Metal5 10.0 % of their capacity in use. The

@@ -650,7 +650,9 @@ if {$step eq "read_lib"} {
 # SPEF of every corner, on the final database
 # ----------------------------------------------------------------------------
 
-# A port, a pad pin on a port net, or a pin on no net
+# A port, a pad pin on a port net, a pin on no net, or a driver whose net
+# has no load (a tie cell that a metal-only fix left without one), which has
+# no wire to annotate
 proc port_or_open {name} {
   if {[llength [get_ports -quiet $name]]} {
     return 1
@@ -660,7 +662,7 @@ proc port_or_open {name} {
     return 0
   }
   set net [$iterm getNet]
-  expr {$net eq "NULL" || [llength [$net getBTerms]] > 0}
+  expr {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] == 1}
 }
 
 if {$step eq "read_spef"} {
@@ -684,7 +686,7 @@ if {$step eq "read_spef"} {
   }
 
   # Every driven net must be annotated, except the wire from a port to its
-  # pad, which has no routing of its own, and a pad output left open.
+  # pad, which has no routing of its own, and an output that drives nothing.
   foreach corner $corners {
     utl::redirectStringBegin
     report_parasitic_annotation -name $corner -report_unannotated
