@@ -35,4 +35,6 @@ Document                                                Content
                                                         items
 `Zlin-L2VC release 1.2 <release_1.2.rst>`_              The spare clusters: commit, runs, results and
                                                         open items
+`Zlin-L2VC release 1.3 <release_1.3.rst>`_              The metal-only polarity fix: commit, runs,
+                                                        masks, results and open items
 ======================================================  ====================================================

@@ -346,11 +346,11 @@ in 1.3. The other 996 spares stay as in 1.2.
 10. Open items
 ==============
 
-The items below are open for the integration of release 1.2 (runs 37 and
-38, the spare clusters on the layout of release 1.1), whose sign-off findings stand
-in the sign-off pending list (release note 1.2, section 5). Setup, hold, the
-core clock's skew and insertion, pin slew and utilization are met in both
-runs.
+The items below are open for the integration of release 1.3 (run 39, the
+polarity fix on the spares of release 1.2, and run 40, the same layout
+built again within ``make signoff``), whose sign-off findings stand in the
+sign-off pending list (release note 1.3, section 5). Setup, hold, the core
+clock's skew and insertion, pin slew and utilization are met in both runs.
 
 * The 40 bidirectional pads carry 10.39 pF against their tables' 10 pF.
 * The kit's table ``sg13g2_maximal`` gives the same 580 recommended-rule
@@ -365,5 +365,8 @@ runs.
 * The pull-up value on the snoop responses must be confirmed against the
   other agents (section 6.1).
 * Software tells the releases apart by ``REVISION`` (interface
-  specification section 4), which reads 0 on release 1.0 and 0x00000101
-  on releases 1.1 and 1.2. Releases 1.1 and 1.2 behave alike at every pin.
+  specification section 4), which reads 0 on release 1.0, 0x00000101 on
+  releases 1.1 and 1.2, and 0x00000103 on release 1.3. Releases 1.1 and
+  1.2 behave alike at every pin, and 1.3 as well while ``CTRL[8]`` is 0.
+* A board that takes ``irq`` into an active-low input must ignore it from
+  a core reset until ``CTRL[8]`` has been written with 1 (section 6.3).

@@ -121,6 +121,9 @@ Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold
 39   commit f528a33 on run     1.3 fix (trial    +0.082         0.000       +0.074 fast   0         0         0.826 mm2,
      38's build (release 1.3)  I3), sign-off                                +0.148 slow                         53.8 % util.
                                with --record
+40   commit fbf4411, clone     1.3 fix again,    +0.082         0.000       +0.074 fast   0         0         0.826 mm2,
+     on a copy of run 38's     GDS, sign-off,                               +0.148 slow                         53.8 % util.
+     build (release 1.3)       own checks
 ===  ========================  ================  =============  ==========  ============  ========  ========  ==============
 
 Runs 6 to 11 continue from a placement of run 4's netlist through scan
@@ -238,7 +241,7 @@ eco_count.rst               Release 1.1, the counter ECO (trials E1 to E6, runs 
 signoff_36.rst              Releases 1.0 and 1.1 from one clean checkout (run 36)
 eco_spare.rst               Release 1.2, the spare clusters (trials S1 to S6, run 37)
 signoff_38.rst              Releases 1.0, 1.1 and 1.2 from one clean checkout (run 38)
-eco_irq.rst                 Release 1.3, the metal-only polarity fix (trials I1 to I3, run 39)
+eco_irq.rst                 Release 1.3, the metal-only polarity fix (trials I1 to I3, runs 39, 40)
 ==========================  ==========================================================
 
 3. Pictures

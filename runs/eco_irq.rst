@@ -313,4 +313,38 @@ and the 1.2 nets that gain or lose a pin in the third.
 ================
 
 Run 39 is ``signoff run signoff/zlin_l2vc-irq.toml --record -j 8`` on trial
-I3's layout (commit f528a33) in a copy of run 38's build folder.
+I3's layout (commit f528a33) in a copy of run 38's build folder, 17:28 to
+17:52 on 2026-12-27, with the BIST workload's power and drop beside it
+(``-D workload=bist --only power,ir -j 4``). It printed "SIGNOFF OPEN
+zlin_l2vc-irq-workload (not signed off): 28 passed; open: routing,
+electrical; not applicable: rebuilt, levels, faults, record" and wrote the
+1.3 rows of ``runs/signoff.csv`` (commit fbf4411). The BIST run printed
+"SIGNOFF PARTIAL zlin_l2vc-irq-bist (not signed off): 2 passed". The own
+checks were then run by their targets on the same build (clock cell drop,
+clock tree, bus transition, IR maps, IR report, pad list, views), all
+passing once the views check accepted the two tie nets left with no load
+(their drivers have no wire to annotate, and the check had faulted on
+them). ``--release`` on the same build printed "SIGNOFF FAIL
+zlin_l2vc-irq-workload (not signed off): 29 passed; failed: routing,
+electrical; not applicable: rebuilt, levels, faults", failing only on the
+pad load and top layer rows.
+
+Run 40 is ``make signoff RELEASES=1.3 THREADS=8`` of commit fbf4411 in a
+fresh clone with a copy of run 38's build folder, so that it built the
+patched copy, its synthesis and the fix again from the 1.2 database and
+judged 1.3 with its own checks, with no step by hand. Its 1.3 GDS and DEF
+are those of trial I3 (MD5 ``d70b0ad400546d03c5bbc3dadccbb3ec``), and the
+command printed "SIGNOFF OPEN zlin_l2vc-irq-workload (not signed off): 28
+passed; open: routing, electrical; not applicable: lock, rebuilt, levels,
+faults". Its own checks of the 1.3 layout passed 13 of 13 (layout check,
+distance and its five cases, clock tree, clock cell drop, IR maps, bus
+transition, scan shift, the stale chain table, reset-x, mask list and its
+13 cases, and the fix's pin timing), and the run took 45.5 minutes
+(``runs/signoff_40_summary.txt``). The 1.1 and 1.2 layouts were up to date
+from run 38's build and were not built again. The worst paths of run 40 are
+in runs/worst_paths_1_3.rst, and its IR maps and fix pin reports equal those
+of run 39.
+
+Not run: one clean-checkout ``make signoff`` through all four releases
+(1.0 to 1.3 in order, about five hours), and the kit's ``sg13g2_maximal``
+table on the 1.3 GDS.
