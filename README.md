@@ -43,7 +43,7 @@ for byte by run 38, a clean checkout of 4222049 that built and judged 1.0,
 
 ## Status
 
-Release 1.3 (commit f528a33 and the records after it) is the `irq`
+Release 1.3 (commit fbf4411) is the `irq`
 polarity fix made in the metal and via masks of the 1.2 layout, with
 eleven spare gates and one spare flop (`eco/irq/`, `doc/specification.rst`
 section 15.6, `runs/eco_irq.rst`). Its layout is trial I3 of the fix, made
@@ -76,7 +76,8 @@ cause.
   in order, about 5 hours) has not been run; run 40 used run 38's
   build for 1.0 to 1.2.
 - Not in the pending list: the kit's extra DRC tables (the same bond pad
-  and macro pin markers on every release), one net (`net23478`, ratio
+  and macro pin markers on 1.0 to 1.2; `sg13g2_maximal` not run on the 1.3
+  GDS, whose masks differ from 1.2 in metal and vias only), one net (`net23478`, ratio
   200.29, inside the 220 that the command's help lets stand) under the
   kit's antenna deck with only real diodes as protection, on 1.0 to 1.3
   alike, dynamic drop, electromigration and the I/O supply's own drop (not
