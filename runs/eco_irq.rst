@@ -324,7 +324,9 @@ checks were then run by their targets on the same build (clock cell drop,
 clock tree, bus transition, IR maps, IR report, pad list, views), all
 passing once the views check accepted the two tie nets left with no load
 (their drivers have no wire to annotate, and the check had faulted on
-them). ``--release`` on the same build printed "SIGNOFF FAIL
+them). Its cases (``make test-views`` on the 1.3 views) catch 7 of 7,
+among them a new one that removes the loaded read strobe ``net17474`` from
+the typical parasitics ("driver place17475/X unannotated"). ``--release`` on the same build printed "SIGNOFF FAIL
 zlin_l2vc-irq-workload (not signed off): 29 passed; failed: routing,
 electrical; not applicable: rebuilt, levels, faults", failing only on the
 pad load and top layer rows.
