@@ -437,7 +437,7 @@ A write frame to ``CTRL`` takes effect between edges 40 and 41 (section
 
 The ``irq`` register is reset to 0 by ``rst_core_n``, and so is ``CTRL[8]``.
 The pin is therefore low during a core reset in either setting, and low
-after it until software writes ``CTRL[8]``. A board that takes ``irq`` into
+after it until software writes ``CTRL``. A board that takes ``irq`` into
 an active-low input sees it asserted over that time and must ignore it
 until ``CTRL[8]`` has been written with 1. The table below gives the outcome
 where the polarity meets an event, a clear or a reset.

@@ -189,7 +189,7 @@ Nothing accepted after a reset ends      40 cycles    Then a parity-error probe 
 installs that may have happened, and likewise for interventions offered.
 ``EVENT`` bits must be set for events more than 1 us before the frame and may
 be set for events up to its end. ``irq`` must equal the OR of ``EVENT`` and the
-enables in ``CTRL[7:4]``.
+enables in ``CTRL[7:4]``, inverted from release 1.3 while ``CTRL[8]`` is 1.
 
 3. Runs
 =======
@@ -328,7 +328,8 @@ point open.
 7. A write frame that has reached edge 40 has taken effect, so a later
    ``rst_spi_n`` in the same frame does not undo it.
 8. A write to a read-only or unlisted register is accepted (status bit 1) and
-   has no effect. Bits of ``CTRL`` other than 0 and 4 to 7 read 0, and
+   has no effect. Bits of ``CTRL`` other than 0 and 4 to 7 (4 to 8 from release
+   1.3) read 0, and
    ``SCRATCH`` resets to 0.
 9. ``STATUS[1]`` is set from the BIST start command until BIST ends.
 10. The latency bounds of section 2.4.
@@ -443,7 +444,7 @@ pad, cell and SRAM models with ``-DFUNCTIONAL``, two build jobs) into
 ``build/tb`` and runs every run, printing each verdict, its time and its
 figures. ``OUT`` names another build folder, ``ONLY=name`` picks runs,
 ``SKIP_BUILD=1`` reuses the last build, ``RTL_FILES`` replaces the RTL and
-``EXTRA_FLAGS`` adds Verilator options. The eleven runs take about 20 to
+``EXTRA_FLAGS`` adds Verilator options. The twelve runs take about 20 to
 30 s together on the RTL, most of it in ``reset_sweep``, ``spi`` and ``bist``.
 
 9. Release 1.1
@@ -534,12 +535,12 @@ and fails on a spare flop whose scan enable is not held by a tie-low cell
 Release 1.3 adds the ``irq`` polarity bit ``CTRL[8]`` and sets ``REVISION``
 to 0x00000103 (interface specification section 4.2). The bench for it is
 the 1.1 bench with the patch of ``eco/irq/tb.patch``, which ``make
-eco-irq-copy`` applies after the 1.1 patches. The locked limit allows
+eco-irq-copy`` applies after the 1.1 patches. Sign-off's design check allows
 twelve bench runs, so the polarity cases run after the SPI cases in the spi
-run, which then takes about 30 s on the RTL. The model's pin follows
+run, which then takes about 11 s on the RTL. The model's pin follows
 ``CTRL[8]`` in every run, and every core cycle of the pin is checked against
-it, with one level allowed only in the cycles where the model cannot tell
-the order of two events. The directed cases are listed below.
+it, with both levels allowed only in the cycles where the model cannot tell
+the order of two events and one level in every other cycle. The directed cases are listed below.
 
 ==========================================  ============================================
 Case                                        Checked
