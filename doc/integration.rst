@@ -191,7 +191,7 @@ level output, low while the core is in reset. It is active high up to
 release 1.2. From release 1.3, ``CTRL[8]`` selects its polarity and resets
 to 0, active high (interface specification, section 4.2). The pin is
 therefore low during a core reset and after it until software writes
-``CTRL[8]``, so a board that takes ``irq`` into an active-low input sees an
+``CTRL``, so a board that takes ``irq`` into an active-low input sees an
 interrupt over that time and must ignore the pin until ``CTRL[8]`` has been
 written with 1. At the fall of ``rst_core_n`` with ``CTRL[8]`` at 1 and an
 enabled event pending, the pin may pulse high once for less than the core

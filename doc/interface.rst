@@ -466,7 +466,7 @@ reset                                          from the reset, and the pin stays
                                                after the accepted write takes effect
 ``rst_core_n`` low with ``CTRL[8]`` at 1       The pin goes low with the reset, whatever
 and traffic running                            events are pending. After the reset it stays
-                                               low, active high, until ``CTRL[8]`` is
+                                               low, active high, until ``CTRL`` is
                                                written again
 ``rst_core_n`` falls with ``CTRL[8]`` at 1     The pin may pulse high once, for less than
 and an enabled event pending                   the spread of the core reset tree, because
