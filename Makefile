@@ -19,7 +19,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 .PHONY: ci model bench early all synth floorplan 2_1_floorplan pads macros scan pdn place congestion picture \
         stitch cts groute route eco fix finish check-floorplan test-check-floorplan check-layout test-check-layout \
         clock-tree test-clock-tree bus-transition test-bus-transition worst-paths scan-shift test-scan-shift signoff gds picture-final reset-x reset-x-synth test-reset-x ir ir-maps ir-report clock-cell-drop test-clock-cell-drop ci-flow clean-pnr \
-        views test-views pad-list strict-antenna test-strict-antenna
+        views test-views pad-list strict-antenna test-strict-antenna released-gds test-released-gds
 
 all: place check-floorplan
 
@@ -330,6 +330,16 @@ strict-antenna:
 
 test-strict-antenna:
 	bash scripts/test_strict_antenna.sh $(STRICT_OUT)/cases
+
+# The GDS of every release in a build of make signoff against the MD5 of its
+# release (signoff/released_gds.md5), and the check's bad and good cases
+RELEASED_BUILD ?= build
+
+released-gds:
+	bash scripts/released_gds.sh $(RELEASED_BUILD)
+
+test-released-gds:
+	bash scripts/test_released_gds.sh build/released_gds_cases
 
 # ----------------------------------------------------------------------------
 # Release 1.1

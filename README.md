@@ -107,6 +107,7 @@ kit in `$PDK_ROOT`. `rumur` (Debian) is needed only for `make model`.
 | `make place`, `make gds` | The 1.0 layout through placement, and on to the GDS |
 | `make views pad-list ir-report` | Hand-off views read back by their tools, the pad list and the IR report (after `make signoff`; for 1.3 with `PNR=build/eco_irq/pnr`, `SIGNOFF_OUT`, `BIST_OUT` and `VIEW_SDC_DIR=eco/count/constraints`, see `doc/release_1.3.rst`) |
 | `make check-layout scan-shift reset-x clock-tree clock-cell-drop bus-transition ir-maps` | The own checks of a final layout and netlist, each with a `test-` target for its bad cases |
+| `make released-gds test-released-gds` | The GDS of 1.0, 1.1, 1.2 and 1.3 in a build of `make signoff` (`RELEASED_BUILD=`, default `build`) against the MD5 of each release in `signoff/released_gds.md5`, and the check's bad and good cases (7); outside `make signoff` |
 | `make strict-antenna test-strict-antenna` | The kit's antenna deck with only real diodes as protection on the 1.2 GDS (`STRICT_GDS=` for another, as for the 1.3 GDS in runs/eco_irq.rst), and its bad and good cases; outside `make signoff` |
 | `signoff run signoff/zlin_l2vc-irq.toml --release --out build/signoff/release_1_3` | The release bars on the 1.3 build of `make signoff` (`zlin_l2vc-spare.toml` for 1.2, `zlin_l2vc-count.toml` for 1.1) |
 
