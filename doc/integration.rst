@@ -347,16 +347,17 @@ in 1.3. The other 996 spares stay as in 1.2.
 ==============
 
 The items below are open for the integration of release 1.3 (run 39, the
-polarity fix on the spares of release 1.2, and run 40, the same layout
-built again within ``make signoff``), whose sign-off findings stand in the
-sign-off pending list (release note 1.3, section 5). Setup, hold, the core
-clock's skew and insertion, pin slew and utilization are met in both runs.
+polarity fix on the spares of release 1.2, and runs 40 and 41, the same
+layout built again within ``make signoff``, run 41 from a clean checkout
+with 1.0 to 1.2), whose sign-off findings stand in the sign-off pending
+list (release note 1.3, section 5). Setup, hold, the core clock's skew and
+insertion, pin slew and utilization are met in each of these runs.
 
 * The 40 bidirectional pads carry 10.39 pF against their tables' 10 pF.
 * The kit's table ``sg13g2_maximal`` gives the same 580 recommended-rule
-  markers inside the bond pad cells (576 Pad.kR, 4 Pad.d1R) on the 1.0, 1.1
-  and 1.2 GDS (record of run 38, section 4). One run takes over five hours
-  and up to 19 GB of memory.
+  markers inside the bond pad cells (576 Pad.kR, 4 Pad.d1R) on the 1.0, 1.1,
+  1.2 and 1.3 GDS (records of runs 38 and 41, section 4). One run takes
+  about four to over five hours and up to 19 GB of memory.
 * With only real diodes counted as protection, the kit's antenna deck marks
   one net (``net23478``, ratio 200.29 against 200) on every release; the
   kit's own deck passes it, and the sign-off command's help on closing lets

@@ -18,7 +18,7 @@ by ``rst_core_n``) drives ``irq`` high while an enabled event is pending at
 reads 0x00000103. Pins, pad list, clocks, modes, BIST, the castout rate and
 the other bits of ``CTRL`` are those of 1.2 (Zlin-L2VC interface
 specification, section 4.2). The pin is low during a core reset and after
-it until ``CTRL[8]`` is written, so an active-low board must ignore it over
+it until ``CTRL`` is written, so an active-low board must ignore it over
 that time, and software must write 0 to the unused bits of ``CTRL``
 (Zlin-L2VC integration notes, section 6.3).
 
@@ -38,8 +38,15 @@ to the same DEF and GDS (MD5 ``d70b0ad400546d03c5bbc3dadccbb3ec``), and run
 signoff RELEASES=1.3 THREADS=8`` of commit fbf4411 in a fresh clone with a
 copy of run 38's build folder, built the patched copy, its synthesis and
 the fix again from the 1.2 database, gave the same GDS, and judged 1.3 with
-its own checks, with no step by hand. Commits after fbf4411 change only
-documents, run records and the views check (section 4).
+its own checks, with no step by hand. Run 41, ``make signoff THREADS=8``
+of commit 7068ed3 in a fresh clone with an empty build folder, built and
+judged 1.0, 1.1, 1.2 and 1.3 in that order with no step by hand, and gave
+the GDS of each release byte for byte: 1.0 ``caf7b9b4...``, 1.1
+``2fae8da9...``, 1.2 ``365782b3...`` and 1.3 ``d70b0ad4...``
+(``make released-gds``; record "Run 41, releases 1.0, 1.1, 1.2 and 1.3 from
+one clean checkout"). Commits after fbf4411 change only documents, run
+records, the views check (section 4) and the released GDS check, none of
+which ``make signoff`` reads.
 
 2. Masks
 ========
@@ -73,22 +80,34 @@ the 1.3 rows of ``runs/signoff.csv``) printed:
    SIGNOFF OPEN zlin_l2vc-irq-workload (not signed off): 28 passed; open: routing, electrical;
    not applicable: rebuilt, levels, faults, record
 
-In run 40 it printed:
+In runs 40 and 41 it printed:
 
 .. code-block:: text
 
    SIGNOFF OPEN zlin_l2vc-irq-workload (not signed off): 28 passed; open: routing, electrical;
    not applicable: lock, rebuilt, levels, faults
 
-and ``signoff run signoff/zlin_l2vc-irq.toml --release`` on run 39's build
-(``-j 4``) printed:
+Before it, run 41 printed for 1.0, 1.1 and 1.2 the verdicts that run 38
+had printed (SIGNOFF OPEN, open only on their pending rows). ``signoff run
+signoff/zlin_l2vc-irq.toml --release`` on run 39's build (``-j 4``)
+printed:
 
 .. code-block:: text
 
    SIGNOFF FAIL zlin_l2vc-irq-workload (not signed off): 29 passed; failed: routing, electrical;
    not applicable: rebuilt, levels, faults
 
-The BIST workload's power and drop passed in run 39 ("SIGNOFF PARTIAL
+On run 41's build, ``--release`` (``-j 8``) printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zlin_l2vc-irq-workload (not signed off): 28 passed; failed: routing, electrical;
+   not applicable: lock, rebuilt, levels, faults
+
+which differs from run 39's only in the lock check, not applicable in a
+clone of the repository.
+
+The BIST workload's power and drop passed in runs 39 and 41 ("SIGNOFF PARTIAL
 zlin_l2vc-irq-bist (not signed off): 2 passed"). Routing and electrical
 fail only on the top-layer and pad-load rows, which the release bars do not
 accept as open, as for 1.0 to 1.2. Frozen, goals, record, equivalence
@@ -98,8 +117,9 @@ against the 1.3 synthesis, crossings and every other check passed. Release
 4. Results
 ==========
 
-Every figure below is from run 39, and the own checks from the targets run
-on its build and in run 40.
+Every figure below is from run 39, and run 41 gave the same on the same
+GDS. The own checks are from the targets run on run 39's build and in runs
+40 and 41 (44 of 44 in run 41, over the four releases).
 
 ====================================  ==========================  ==========================================
 Item                                  Limit                       Release 1.3
@@ -160,17 +180,13 @@ Check                        Result on the 1.3 layout                           
   ``spi_miso`` against their tables' 10 pF (pending row, as in 1.0 to 1.2).
 * Top layer (``tool:``): the 58 signal ports on the bond pads in TopMetal2
   are counted as routing above Metal5, as in 1.0 to 1.2. Tried again in
-  run 39 with signoff 1.6d, same reading.
-* One clean-checkout ``make signoff`` through 1.3 (1.0, 1.1, 1.2 and 1.3 in
-  order, with the GDS of 1.0 to 1.2 as released) has not been run. Run 40
-  ran the release's script through 1.3 on a copy of run 38's build, so
-  1.0 to 1.2 were up to date there and not built again.
+  runs 39 and 41 with signoff 1.6d, same reading.
 * The kit's antenna deck with only real diodes as protection marks
   ``net23478`` (ratio 200.29 against 200), as on 1.0 to 1.2, inside the 220
   that the sign-off command's help on closing lets stand.
-* The kit's table ``sg13g2_maximal`` was not run on the 1.3 GDS (over five
-  hours). Only metal and via shapes differ from 1.2, whose run gave the 1.0
-  markers.
+* The kit's table ``sg13g2_maximal`` ran whole on the 1.3 GDS beside run
+  41 (13,966 s) and gives the 580 bond pad markers of 1.0 to 1.2, rule by
+  rule and cell by cell (``runs/maximal_1_3_excerpt.txt``).
 * At the fall of ``rst_core_n`` with ``CTRL[8]`` at 1 and an enabled event,
   the pin may pulse high for less than 0.25 ns (review DR-82). The bench has
   no delays and does not show it.

@@ -124,6 +124,10 @@ Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold
 40   commit fbf4411, clone     1.3 fix again,    +0.082         0.000       +0.074 fast   0         0         0.826 mm2,
      on a copy of run 38's     GDS, sign-off,                               +0.148 slow                         53.8 % util.
      build (release 1.3)       own checks
+41   commit 7068ed3, clean     1.0, 1.1, 1.2     +0.082 (1.3)   0.000       +0.074 fast   0         0         0.826 mm2,
+     checkout (release 1.3)    and 1.3, GDS,                                +0.148 slow                         53.8 % util.
+                               sign-off, 1.3
+                               release run
 ===  ========================  ================  =============  ==========  ============  ========  ========  ==============
 
 Runs 6 to 11 continue from a placement of run 4's netlist through scan
@@ -198,6 +202,12 @@ sign-off runs in that order and each release's own checks (31 of 31), with
 the three GDS files byte for byte those of runs 31, 35 and 37 (record
 signoff_38.rst).
 
+Run 41 is ``make signoff THREADS=8`` of commit 7068ed3 in a clean checkout
+with an empty build folder: the same through release 1.3 (the metal-only
+fix on the 1.2 database), the four sign-off runs in order and the own
+checks of every release (44 of 44), with the four GDS files byte for byte
+those of their releases (record signoff_41.rst).
+
 Runs 4 and 5 are the chip at its chosen size. In run 5 the bus clock is
 +4.663 ns on every path that does not start at a bidirectional bus pin, and
 -9.136 ns on the 39 that do (record bus_inputs.rst). The spi_sck slack is
@@ -242,6 +252,7 @@ signoff_36.rst              Releases 1.0 and 1.1 from one clean checkout (run 36
 eco_spare.rst               Release 1.2, the spare clusters (trials S1 to S6, run 37)
 signoff_38.rst              Releases 1.0, 1.1 and 1.2 from one clean checkout (run 38)
 eco_irq.rst                 Release 1.3, the metal-only polarity fix (trials I1 to I3, runs 39, 40)
+signoff_41.rst              Releases 1.0 to 1.3 from one clean checkout (run 41)
 ==========================  ==========================================================
 
 3. Pictures

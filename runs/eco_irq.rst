@@ -347,6 +347,13 @@ from run 38's build and were not built again. The worst paths of run 40 are
 in runs/worst_paths_1_3.rst, and its IR maps and fix pin reports equal those
 of run 39.
 
-Not run: one clean-checkout ``make signoff`` through all four releases
-(1.0 to 1.3 in order, about five hours), and the kit's ``sg13g2_maximal``
-table on the 1.3 GDS.
+Run 41 is ``make signoff THREADS=8`` of commit 7068ed3 in a fresh clone
+with an empty build folder (record "Run 41, releases 1.0, 1.1, 1.2 and 1.3
+from one clean checkout"). It built and judged 1.0, 1.1, 1.2 and 1.3 in
+that order in 3 hours 54 minutes, with no step by hand, and gave the GDS of
+every release byte for byte (``make released-gds``: 4 of 4), the 1.3 DEF
+of trial I3, the verdict of run 40 on 1.3, the 21 recorded 1.3 figures of
+run 39, and 44 of 44 own checks. The kit's ``sg13g2_maximal`` table ran
+whole on the 1.3 GDS beside it (13,966 s) and gives the 580 markers of 1.2
+inside the bond pad cells, rule by rule and cell by cell
+(``runs/maximal_1_3_excerpt.txt``).

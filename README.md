@@ -20,9 +20,10 @@ metal masks alone (runs/eco_irq_region.png).*
 
 The table gives each target against the measured result of release 1.3
 (the `irq` polarity fix on the 1.2 spares, commit fbf4411, layout of trial
-I3 signed off by run 39 and built again by run 40) and of release 1.2 (commit cfe4db6, rebuilt byte
-for byte by run 38, a clean checkout of 4222049 that built and judged 1.0,
-1.1 and 1.2).
+I3 signed off by run 39) and of release 1.2 (commit cfe4db6, run 38). Run
+41, `make signoff` of a clean checkout of 7068ed3, built and judged 1.0,
+1.1, 1.2 and 1.3 in that order and gave every release's GDS byte for byte,
+with the same figures.
 
 | Target | Limit | Release 1.3 (run 39) | Release 1.2 (run 38) |
 |---|---|---|---|
@@ -39,7 +40,7 @@ for byte by run 38, a clean checkout of 4222049 that built and judged 1.0,
 | Masks changed | metal and vias only | Metal1 to Metal5, Via1 to Via4; 0 of 20 front-end layers | all (spare cells added) |
 | DRC without waiver, LVS | 0, clean | 0 markers, clean | 0 markers, clean |
 | Scan shift through all 8 chains, reset-x | pass | pass (chain 2 at 1,113 with the used flop), pass | pass, pass |
-| SIGNOFF PASS on the final GDS | PASS | SIGNOFF OPEN, open only on the two 1.0 rows (pad load, top layer), in runs 39 and 40; `--release`: FAIL on those two rows | SIGNOFF OPEN, open only on the two 1.0 rows; `--release`: FAIL on those two rows |
+| SIGNOFF PASS on the final GDS | PASS | SIGNOFF OPEN, open only on the two 1.0 rows (pad load, top layer), in runs 39, 40 and 41; `--release`: FAIL on those two rows (runs 39 and 41) | SIGNOFF OPEN, open only on the two 1.0 rows; `--release`: FAIL on those two rows |
 
 ## Status
 
@@ -48,11 +49,14 @@ polarity fix made in the metal and via masks of the 1.2 layout, with
 eleven spare gates and one spare flop (`eco/irq/`, `doc/specification.rst`
 section 15.6, `runs/eco_irq.rst`). Its layout is trial I3 of the fix, made
 three times to the same GDS (`d70b0ad4...`), and run 39 is its sign-off run.
-Run 40, `make signoff RELEASES=1.3` of commit fbf4411 in a fresh clone
-with a copy of run 38's build, built the fix again to the same GDS and
-judged 1.3 and its own checks (13 of 13) with no step by hand. Release 1.2 is commit cfe4db6; run 38 rebuilt 1.0, 1.1 and 1.2
-from one clean checkout byte for byte (1.0 `caf7b9b4...`, 1.1
-`2fae8da9...`, 1.2 `365782b3...`). No release is signed off by the command:
+Run 41, `make signoff THREADS=8` of commit 7068ed3 (which differs from
+fbf4411 only in files that `make signoff` does not read) in a fresh clone
+with an empty build folder, built and judged 1.0, 1.1, 1.2 and 1.3 in that
+order in 3 hours 54 minutes with no step by hand: every GDS is byte for
+byte that of its release (`make released-gds`: 1.0 `caf7b9b4...`, 1.1
+`2fae8da9...`, 1.2 `365782b3...`, 1.3 `d70b0ad4...`), the verdicts are
+those of runs 38 and 40, and the own checks passed 44 of 44
+(`runs/signoff_41.rst`). Release 1.2 is commit cfe4db6. No release is signed off by the command:
 only SIGNOFF PASS is, and each gives SIGNOFF OPEN on its listed rows and
 FAIL under `--release`. The verdicts as printed are in `doc/release_1.3.rst`
 and `doc/release_1.2.rst`; the history of each release is in `runs/`.
@@ -67,17 +71,14 @@ cause.
 - **Top layer** (`tool:`, every release): the check counts the 58 signal
   ports on the bond pads in TopMetal2 as routing above Metal5; the layer
   rule of `make check-layout` stands in. Tried again with signoff 1.6d in
-  run 39, same reading.
+  runs 39 and 41, same reading.
 - **Driver of the bidirectional bus pins** (`tool:`, release 1.0 only):
   `write_sdc` drops an input transition whose four values all differ
   (runs/sdc_driver_probe.rst); the own check `make bus-transition` stands
   in. Later releases bound each limit by one value and pass the item.
-- **One clean-checkout `make signoff` through 1.3** (1.0, 1.1, 1.2 and 1.3
-  in order, about 5 hours) has not been run; run 40 used run 38's
-  build for 1.0 to 1.2.
 - Not in the pending list: the kit's extra DRC tables (the same bond pad
-  and macro pin markers on 1.0 to 1.2; `sg13g2_maximal` not run on the 1.3
-  GDS, whose masks differ from 1.2 in metal and vias only), one net (`net23478`, ratio
+  and macro pin markers on 1.0 to 1.2; on 1.3, `sg13g2_maximal` gives the
+  same 580 bond pad markers, runs/maximal_1_3_excerpt.txt), one net (`net23478`, ratio
   200.29, inside the 220 that the command's help lets stand) under the
   kit's antenna deck with only real diodes as protection, on 1.0 to 1.3
   alike, dynamic drop, electromigration and the I/O supply's own drop (not
