@@ -186,7 +186,8 @@ Check                        Result on the 1.3 layout                           
   that the sign-off command's help on closing lets stand.
 * The kit's table ``sg13g2_maximal`` ran whole on the 1.3 GDS beside run
   41 (13,966 s) and gives the 580 bond pad markers of 1.0 to 1.2, rule by
-  rule and cell by cell (``runs/maximal_1_3_excerpt.txt``).
+  rule and cell by cell (``runs/maximal_1_3_excerpt.txt``). The kit's 37
+  other tables (``run_drc.py``) have no finished run on the 1.3 GDS.
 * At the fall of ``rst_core_n`` with ``CTRL[8]`` at 1 and an enabled event,
   the pin may pulse high for less than 0.25 ns (review DR-82). The bench has
   no delays and does not show it.

@@ -125,5 +125,7 @@ each report; ``runs/maximal_1_3_excerpt.txt``).
 ``make views`` was not run again on run 41's build; the committed pad list,
 IR report and views are those of run 39, on the same GDS. The kit's strict
 antenna deck was not run again; its 1.3 result is that of the release 1.3
-record on the same GDS. The kit's 37 other tables (``run_drc.py``) had not
-been run on the 1.3 GDS before this run.
+record on the same GDS. The kit's 37 other tables (``run_drc.py --mp=2
+--no_density``) were started on the 1.3 GDS at 00:50, after run 41, and had
+not ended at 02:16 (on 1.2 they took 3,812 s alone), so they give no result
+for 1.3 here.

@@ -78,7 +78,8 @@ cause.
   in. Later releases bound each limit by one value and pass the item.
 - Not in the pending list: the kit's extra DRC tables (the same bond pad
   and macro pin markers on 1.0 to 1.2; on 1.3, `sg13g2_maximal` gives the
-  same 580 bond pad markers, runs/maximal_1_3_excerpt.txt), one net (`net23478`, ratio
+  same 580 bond pad markers, runs/maximal_1_3_excerpt.txt, and the 37
+  other tables have no finished run), one net (`net23478`, ratio
   200.29, inside the 220 that the command's help lets stand) under the
   kit's antenna deck with only real diodes as protection, on 1.0 to 1.3
   alike, dynamic drop, electromigration and the I/O supply's own drop (not
