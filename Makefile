@@ -20,7 +20,8 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
         stitch cts groute route eco fix finish check-floorplan test-check-floorplan check-layout test-check-layout \
         clock-tree test-clock-tree bus-transition test-bus-transition worst-paths scan-shift test-scan-shift signoff gds picture-final reset-x reset-x-synth test-reset-x ir ir-maps ir-report clock-cell-drop test-clock-cell-drop ci-flow clean-pnr \
         views test-views pad-list strict-antenna test-strict-antenna released-gds test-released-gds \
-        count-proof count-saturate spare-reach spare-distance test-spare-distance clock-power test-clock-power
+        count-proof count-saturate spare-reach spare-distance test-spare-distance clock-power test-clock-power \
+        partner-reset test-partner-reset
 
 all: place check-floorplan
 
@@ -349,6 +350,14 @@ test-released-gds:
 # Counter rules proved on the register file, and failed on the 1.0 one
 count-proof:
 	bash scripts/count_proof/count_proof.sh rtl
+
+# Partner reset status registered once in each receiving domain
+# (specification section 6.1), and the check failing on its cases
+partner-reset:
+	bash scripts/partner_reset/partner_reset.sh
+
+test-partner-reset:
+	PARTNER_RESET_OUT=$(CURDIR)/build/partner_reset_cases bash scripts/partner_reset/partner_reset.sh --cases
 
 # Both counters driven to 0xFFFF by bus traffic (about a minute), too long
 # for the runs of design.json

@@ -8,7 +8,7 @@ module zl_bus_if #(
 ) (
   input  logic                   bus_clk,
   input  logic                   bus_rst_n,
-  input  logic                   core_rst_b_n,
+  input  logic                   core_up,
 
   // Pads
   input  logic                   pad_ts_n_in,
@@ -114,7 +114,6 @@ module zl_bus_if #(
   // ==========================================================================
 
   logic                   ready_seen;
-  logic                   core_up;
   logic                   accept_en;
   logic [SNARF_DEPTH-1:0] cap_free_seen;
 
@@ -131,16 +130,6 @@ module zl_bus_if #(
     .d     (cap_free_tgl),
     .q     (cap_free_seen)
   );
-
-  // The core reset status asserts asynchronously, so it is registered once
-  // before it steers any state here.
-  always_ff @(posedge bus_clk or negedge bus_rst_n) begin
-    if (!bus_rst_n) begin
-      core_up <= 1'b0;
-    end else begin
-      core_up <= core_rst_b_n;
-    end
-  end
 
   assign accept_en = ready_seen & core_up;
 

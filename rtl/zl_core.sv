@@ -86,6 +86,28 @@ module zl_core #(
     .rst_n     (core_rst_b_n)
   );
 
+  // The partner status asserts asynchronously, so each domain registers it
+  // once and every user takes that one register. Two users of the raw status
+  // could take its fall on either side of one edge.
+  logic bus_up;
+  logic core_up;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bus_up <= 1'b0;
+    end else begin
+      bus_up <= bus_rst_c_n;
+    end
+  end
+
+  always_ff @(posedge bus_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      core_up <= 1'b0;
+    end else begin
+      core_up <= core_rst_b_n;
+    end
+  end
+
   // SPI frames are refused until spi_sck has seen both domains out of reset
   assign spi_ok_pin_n = rst_core_n && rst_spi_n;
 
@@ -178,7 +200,7 @@ module zl_core #(
   ) u_bus_if (
     .bus_clk       (bus_clk),
     .bus_rst_n     (bus_rst_n),
-    .core_rst_b_n  (core_rst_b_n),
+    .core_up       (core_up),
     .pad_ts_n_in   (bus_ts_n),
     .pad_tt_in     (bus_tt),
     .pad_ad_in     (bus_ad_in),
@@ -242,13 +264,13 @@ module zl_core #(
   ) u_req_fifo (
     .wr_clk    (bus_clk),
     .wr_rst_n  (bus_rst_n),
-    .wr_peer_n (core_rst_b_n),
+    .wr_peer_n (core_up),
     .wr_en     (req_wr_en),
     .wr_data   (req_wr_data),
     .wr_full   (req_wr_full),
     .rd_clk    (core_clk),
     .rd_rst_n  (core_rst_n),
-    .rd_peer_n (bus_rst_c_n),
+    .rd_peer_n (bus_up),
     .rd_en     (req_rd_en),
     .rd_data   (req_rd_data),
     .rd_empty  (req_rd_empty)
@@ -260,13 +282,13 @@ module zl_core #(
   ) u_res_fifo (
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_n),
-    .wr_peer_n (bus_rst_c_n),
+    .wr_peer_n (bus_up),
     .wr_en     (res_wr_en),
     .wr_data   (res_wr_data),
     .wr_full   (res_wr_full),
     .rd_clk    (bus_clk),
     .rd_rst_n  (bus_rst_n),
-    .rd_peer_n (core_rst_b_n),
+    .rd_peer_n (core_up),
     .rd_en     (res_rd_en),
     .rd_data   (res_rd_data),
     .rd_empty  (res_rd_empty)
@@ -526,7 +548,7 @@ module zl_core #(
   zl_core_ctrl u_core_ctrl (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .bus_rst_c_n      (bus_rst_c_n),
+    .bus_up           (bus_up),
     .core_ready       (core_ready),
     .bus_quiet        (bus_quiet),
     .bist_start       (bist_start),

@@ -6,7 +6,7 @@
 module zl_core_ctrl (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       bus_rst_c_n,
+  input  logic       bus_up,
 
   // Bus domain handshake
   output logic       core_ready,
@@ -94,12 +94,12 @@ module zl_core_ctrl (
       STATE_SETTLE: begin
         if (bist_pending) begin
           state_next = STATE_DRAIN;
-        end else if (bus_rst_c_n && quiet && pipe_idle) begin
+        end else if (bus_up && quiet && pipe_idle) begin
           state_next = STATE_READY;
         end
       end
       STATE_READY: begin
-        if (!bus_rst_c_n) begin
+        if (!bus_up) begin
           state_next = STATE_OFF;
         end else if (bist_pending && bus_took_ready) begin
           state_next = STATE_DRAIN;
@@ -108,7 +108,7 @@ module zl_core_ctrl (
       // The bus side shows busy while it is held in reset, and has then
       // forgotten every phase and intervention.
       STATE_DRAIN: begin
-        if (quiet || !bus_rst_c_n) begin
+        if (quiet || !bus_up) begin
           state_next = STATE_FLUSH;
         end
       end
@@ -197,10 +197,10 @@ module zl_core_ctrl (
   assign sweep_valid = (state == STATE_SWEEP);
   // Held through a bus reset so that the toggles from the bus side are
   // taken again once they have been cleared
-  assign flush = (state == STATE_OFF) | (state == STATE_FLUSH) | ~bus_rst_c_n;
+  assign flush = (state == STATE_OFF) | (state == STATE_FLUSH) | ~bus_up;
 
   assign status_ready = core_ready;
-  assign status_bus_up = bus_rst_c_n;
+  assign status_bus_up = bus_up;
   assign status_bist_busy = bist_pending | after_bist | (state >= STATE_DRAIN);
 
 endmodule

@@ -33,6 +33,11 @@ step function signoff run signoff/zlin_l2vc.toml --only "${CI_FUNCTION:-lock,des
 # make signoff.
 step count_proof make count-proof
 
+# Partner reset status registered in each receiving domain, and the
+# check's cases
+step partner_reset make partner-reset
+step partner_reset_cases make test-partner-reset
+
 # Flow through global placement, with its own stop conditions
 step flow make ci-flow THREADS="$threads"
 

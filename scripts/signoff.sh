@@ -109,6 +109,8 @@ step reset_x              make reset-x
 step reset_x_cases        make test-reset-x
 step spare_distance       make spare-distance
 step spare_distance_cases make test-spare-distance
+step partner_reset        make partner-reset
+step partner_reset_cases  make test-partner-reset
 step count_proof          make count-proof
 step count_saturate       make count-saturate
 

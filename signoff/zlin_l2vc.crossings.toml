@@ -11,7 +11,7 @@
 scheme = "reset"
 modes  = ["func", "bist"]
 from   = ["rst_core_n", "rst_bus_n"]
-reason = "Each reset pad is asserted asynchronously and released through a zl_reset_sync two-flop chain in every domain that sees it: rst_core_n in u_rst_core (core), u_rst_core_b (bus), u_rst_core_s and u_rst_spi_ok (SPI), rst_bus_n in u_rst_bus (bus) and u_rst_bus_c (core)."
+reason = "Each reset pad is asserted asynchronously and released through a zl_reset_sync two-flop chain in every domain that sees it: rst_core_n in u_rst_core (core), u_rst_core_b (bus), u_rst_core_s and u_rst_spi_ok (SPI), rst_bus_n in u_rst_bus (bus) and u_rst_bus_c (core). The partner status in the core and bus domains (u_rst_bus_c, u_rst_core_b) is registered once more in the receiving clock (bus_up, core_up) before any logic uses it."
 
 [[crossing]]
 scheme = "reset"
