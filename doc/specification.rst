@@ -416,25 +416,53 @@ section 8 use this figure.
 
 Each domain has its own active-low reset pad (``rst_core_n``, ``rst_bus_n``,
 ``rst_spi_n``). A reset is asserted asynchronously and released through a
-two-flop synchronizer in its own domain. Each domain also sees the resets of
-the partners that it exchanges signals with through synchronizers of its
-own, so it sees a partner's reset at once and the release two of its own
-cycles later. With ``test_mode`` at 1 each synchronizer passes its pin
-straight through.
+two-flop synchronizer in its own domain. With ``test_mode`` at 1 each
+synchronizer passes its pin straight through.
+
+The core and bus domains also see each other's reset through a synchronizer
+of their own (``u_rst_bus_c`` in the core, ``u_rst_core_b`` in the bus
+domain). Its output falls at any point of the receiving clock's cycle, and
+two flops that took it through logic could see the fall on either side of
+one edge. It is therefore registered once in the receiving clock
+(``bus_up`` in the core, ``core_up`` in the bus domain), and every use in
+logic takes that one register: the core control, the register file's
+``STATUS`` and parity event terms, the bus interface's acceptance, and the
+flags and clears of both FIFO sides. A domain thus sees its partner's reset
+at the next edge or, after a metastable capture, the edge after it, with all
+its flops at the same edge, and the release three of its own cycles after
+the partner's pin rises. A word that the partner wrote at the edge of its
+reset is not read, because its pointer needs two receiving edges after that
+edge to arrive and the registered status is low by then.
+
+The SPI domain sees the core reset through ``u_rst_core_s``, which resets
+the request registers asynchronously, and through ``u_rst_spi_ok``, whose
+pin is the AND of ``rst_core_n`` and ``rst_spi_n`` and which refuses frames.
+``spi_sck`` runs only inside a frame, so this status is used as it falls. It
+reaches only the request registers, which the same pad holds in reset, and
+the frame registers ``refused``, ``stale`` and ``spi_miso``. A frame whose
+edge meets the fall is refused at that edge or the next, or, at its last
+status edge, has the status bit decided by ``spi_miso`` alone, so a split
+capture there gives one of the outcomes of section 6.3.
 
 No FIFO pointer that another domain synchronizes has an asynchronous reset.
-A FIFO side clears its pointers synchronously while its partner is in reset,
-and while it has itself been in reset for two of its own cycles. A side
-whose partner is in reset or not ready holds itself cleared and ignores the
-partner's pointer. The level and toggle signals that cross (``core_ready``,
-``bus_quiet``, the buffer-free and parity toggles, and the SPI request and
-acknowledge toggles) do reset asynchronously. A change that such a reset
-causes can reach the other domain's synchronizer at any time, so every
-receiving side ignores the signal while its partner is in reset or not
-ready, and resynchronizes its own copy before it is armed again. The
-crossings check of sign-off does not judge reset-domain crossings, and the
-bench's reset runs (the reset sweep and random resets in every cycle of a
-crossing) are what cover them.
+A FIFO side clears its pointers synchronously while its registered partner
+status is low, and while it has itself been in reset for two of its own
+cycles. A side whose partner is in reset or not ready holds itself cleared
+and ignores the partner's pointer. The level and toggle signals that cross
+(``core_ready``, ``bus_quiet``, the buffer-free and parity toggles, and the
+SPI request and acknowledge toggles) do reset asynchronously. A change that
+such a reset causes can reach the other domain's synchronizer at any time,
+so every receiving side ignores the signal while its partner is in reset or
+not ready, and resynchronizes its own copy before it is armed again.
+
+Zero-delay simulation cannot show a split capture, so the bench's reset
+runs (the reset sweep and random resets in every cycle of a crossing) cover
+the order of events only. The partner reset check (``make partner-reset``,
+run by ``make signoff`` and CI) follows each partner status through the
+generic netlist to the register pins it reaches. It fails if, in the core
+or bus domain, any pin but the data pin of the one register is reached, or
+in the SPI domain any register but those named above. The crossings check
+of sign-off does not judge reset-domain crossings.
 
 The minimum reset length must cover the longest chain that a reset has to
 clear. The chains are listed below.
@@ -446,10 +474,14 @@ Bus    Bus side in reset for two of its cycles, from any phase     75 ns
        (three bus periods)
 Bus    Cleared bus pointer seen by the core (two core periods)     17 ns
 Bus    Total                                                       92 ns
+Bus    Core side registers the status and clears its pointers      25 ns
+       (three core periods)
 Core   Core side in reset for two of its cycles, from any phase    25 ns
        (three core periods)
 Core   Cleared core pointer seen by the bus (two bus periods)      50 ns
 Core   Total                                                       75 ns
+Core   Bus side registers the status and clears its pointers       75 ns
+       (three bus periods)
 =====  ==========================================================  ======
 
 Every asynchronous reset net with more than 32 reset pins is distributed by
@@ -484,7 +516,8 @@ its own buffer, whatever the core does afterwards.
 
 A bus reset alone releases every bus pin and clears every slot, capture and
 intervention on the bus side. The core sees the reset through its
-synchronizer and starts the same sequence as after its own reset.
+synchronizer and register and starts the same sequence as after its own
+reset.
 
 6.3 SPI port
 ------------
