@@ -56,7 +56,9 @@ module zl_async_fifo #(
 
   // The peer status must come from a register of this side's clock, so
   // that the clear, the full flag and every flop behind them change at one
-  // edge. The own reset may act at once, since it resets those flops too.
+  // edge. The own reset may act at once: a push that it splits is never
+  // read, because the partner's registered status falls before the pointer
+  // arrives there, and the clear two cycles later restores the pointers.
   assign wr_clear    = ~wr_peer_n | (~wr_rst_n & wr_reset_age[1] & wr_reset_age[0]);
   assign wr_ptr_full = wr_gray == {~wr_peer_gray[ADDR:ADDR-1], wr_peer_gray[ADDR-2:0]};
   assign wr_full     = wr_ptr_full | ~wr_peer_n | ~wr_rst_n;

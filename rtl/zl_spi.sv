@@ -36,6 +36,7 @@ module zl_spi (
   localparam logic [5:0] EDGE_MAX       = 6'd63;
 
   logic        frame_rst_n;
+  logic        frame_clear_n;
   logic        select_rst_n;
   logic [1:0]  position;
   logic        late_edge;
@@ -58,6 +59,12 @@ module zl_spi (
   assign select_rst_n = test_mode || !spi_cs_n;
   assign frame_rst_n  = rst_spi_n && select_rst_n;
 
+  // The request fields load from the count, command and shift registers. An
+  // SPI reset inside a frame must not clear those at any time, or the fields
+  // could take it on either side of their edge, so in functional use only
+  // chip select clears them and the frame is refused through spi_core_ok.
+  assign frame_clear_n = test_mode ? rst_spi_n : !spi_cs_n;
+
   // The core copies the request toggle into its answer toggle once rd_data
   // holds the answer, so the load at edge 16 waits for a synchronized match.
   zl_sync #(
@@ -74,8 +81,8 @@ module zl_spi (
   assign edge_number = count + 6'd1;
   assign accept      = !refused && spi_core_ok;
   assign read_frame  = command[7];
-  assign issue_read  = (edge_number == EDGE_COMMAND) && shift[6] && accept;
-  assign issue_write = (edge_number == EDGE_WRITE) && !read_frame && accept;
+  assign issue_read  = (edge_number == EDGE_COMMAND) && shift[6];
+  assign issue_write = (edge_number == EDGE_WRITE) && !read_frame;
 
   // ==========================================================================
   // Not ready
@@ -109,8 +116,8 @@ module zl_spi (
   // Frame logic
   // ==========================================================================
 
-  always_ff @(posedge spi_sck or negedge frame_rst_n) begin
-    if (!frame_rst_n) begin
+  always_ff @(posedge spi_sck or negedge frame_clear_n) begin
+    if (!frame_clear_n) begin
       count    <= '0;
       refused  <= 1'b0;
       answered <= 1'b0;
@@ -132,8 +139,8 @@ module zl_spi (
   end
 
   // Shift register, command and write data in, read data out
-  always_ff @(posedge spi_sck or negedge frame_rst_n) begin
-    if (!frame_rst_n) begin
+  always_ff @(posedge spi_sck or negedge frame_clear_n) begin
+    if (!frame_clear_n) begin
       shift <= '0;
     end else if (read_frame && (edge_number == EDGE_LOAD) && answer_ready) begin
       shift <= rd_data;
@@ -142,9 +149,9 @@ module zl_spi (
     end
   end
 
-  // Output bit, launched on the rising edge. After an SPI reset inside a
-  // frame the frame logic restarts on the rest of it, which spi_core_ok
-  // always refuses. A refused frame therefore sends no data.
+  // Output bit, launched on the rising edge. An SPI reset inside a frame
+  // clears it and sets refused through spi_core_ok, and a refused frame
+  // sends no data.
   always_ff @(posedge spi_sck or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       spi_miso <= 1'b0;
@@ -167,18 +174,26 @@ module zl_spi (
 
   // The request belongs to the register file, so only a core reset clears
   // it. A write whose edge 40 has passed then survives an SPI reset.
+  // The fields load at every request edge, refused or not, and only the
+  // toggle takes accept, which a reset can change at any time. A split
+  // capture then decides only whether the request is made.
   always_ff @(posedge spi_sck or negedge req_rst_n) begin
     if (!req_rst_n) begin
-      req_tgl   <= 1'b0;
+      req_tgl <= 1'b0;
+    end else if ((issue_read || issue_write) && accept) begin
+      req_tgl <= !req_tgl;
+    end
+  end
+
+  always_ff @(posedge spi_sck or negedge req_rst_n) begin
+    if (!req_rst_n) begin
       req_write <= 1'b0;
       req_addr  <= '0;
       req_wdata <= '0;
     end else if (issue_read) begin
-      req_tgl   <= !req_tgl;
       req_write <= 1'b0;
       req_addr  <= {shift[5:0], spi_mosi};
     end else if (issue_write) begin
-      req_tgl   <= !req_tgl;
       req_write <= 1'b1;
       req_addr  <= command[6:0];
       req_wdata <= {shift[30:0], spi_mosi};

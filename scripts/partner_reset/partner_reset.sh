@@ -57,10 +57,15 @@ run_case() {
   fi
 }
 
-run_case release_2_0 "-R -i $root/tests/cases/partner_reset_registered.patch" "core reset in the bus domain"
+# The 2.0 RTL is made by taking this release's change back out of a copy
+# (its diff is kept as a case for that use alone).
+run_case release_2_0_bus "-R -i $root/tests/cases/partner_reset_registered.patch" "core reset in the bus domain"
 run_case release_2_0_core "-R -i $root/tests/cases/partner_reset_registered.patch" "bus reset in the core domain"
+run_case release_2_0_spi "-R -i $root/tests/cases/partner_reset_spi_fields.patch" "reset pad u_core.rst_spi_n"
 run_case second_register "-i $root/tests/cases/partner_reset_second_register.patch" "bus reset in the core domain"
 run_case spi_new_use "-i $root/tests/cases/partner_reset_spi_use.patch" "core reset in the SPI domain"
+run_case raw_pad "-i $root/tests/cases/partner_reset_raw_pad.patch" "reset pad u_core.rst_bus_n"
+run_case own_reset "-i $root/tests/cases/partner_reset_own_reset.patch" "bus reset in the bus domain"
 
 echo "partner_reset cases: $failed failed"
 [ "$failed" -eq 0 ]
