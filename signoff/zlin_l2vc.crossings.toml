@@ -27,7 +27,7 @@ scheme = "other"
 modes  = ["func", "bist"]
 from   = ["rst_spi_n", "spi_cs_n"]
 to     = ["u_core.u_spi.count", "u_core.u_spi.refused", "u_core.u_spi.answered", "u_core.u_spi.command", "u_core.u_spi.shift", "u_core.u_spi.spi_miso", "u_core.u_spi.stale", "u_core.u_spi.position"]
-reason = "Asynchronous reset of the SPI frame logic. spi_cs_n changes only while spi_sck is low (mode 0, one idle period between frames) and the SDC times it against spi_sck, so its release meets no edge. A release of rst_spi_n inside a frame can meet an edge, but spi_core_ok stays low for two more edges through u_rst_spi_ok, so refused is set by the second edge at the latest, no request is issued and the frame sends no data."
+reason = "Asynchronous reset of the SPI frame logic. spi_cs_n clears the frame registers and changes only while spi_sck is low (mode 0, one idle period between frames), and the SDC times it against spi_sck, so its release meets no edge. rst_spi_n clears only spi_miso and stale there in functional use (count, command, shift, refused and answered follow it in test mode alone). A release of rst_spi_n inside a frame can meet an edge, but spi_core_ok stays low for two more edges through u_rst_spi_ok, so refused is set by the second edge at the latest, no request is toggled and the frame sends no data."
 
 [[crossing]]
 scheme = "other"
