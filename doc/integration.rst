@@ -95,9 +95,9 @@ edges only.
 =============  ==================  ===========================================================
 Pin            Frequency           Requirement
 =============  ==================  ===========================================================
-``core_clk``   120 MHz at most     Timed as a square wave, with 0.25 ns (3% of the period)
+``core_clk``   80 to 120 MHz       Timed as a square wave, with 0.25 ns (3% of the period)
                                    for jitter and other uncertainty
-``bus_clk``    40 MHz at most      System-synchronous with the bus, 0.75 ns for uncertainty
+``bus_clk``    20 to 40 MHz        System-synchronous with the bus, 0.75 ns for uncertainty
 ``spi_sck``    10 MHz at most      SPI mode 0, low between frames, 3 ns for uncertainty
 =============  ==================  ===========================================================
 
@@ -113,13 +113,18 @@ Pin              Low for      Condition
 ``rst_spi_n``    200 ns       No clock needed, ``spi_sck`` may be stopped
 ===============  ===========  ==============================================================
 
-The 200 ns is about twice the longest chain that a reset must clear (92 ns
-for a bus reset, as the chip specification derives in section 6.1). All
-three resets should be held low while the supplies ramp and until the
-clocks run. While ``rst_bus_n`` is low every bus pad is released. After the
-later of the core and bus resets ends, the chip sweeps its tags and answers
-no address phase for about 5 us. The first SPI frame after a core or SPI
-reset is refused and must be repeated.
+The lowest core clock keeps the tag lookup within its budget at a 40 MHz
+bus clock, and at the lowest bus clock the 200 ns still covers the longest
+chain that a reset must clear (133 ns, for a core reset), as the chip
+specification derives in sections 2.3 and 6.1. All three resets should be held low while the
+supplies ramp and until the clocks run. While ``rst_bus_n`` is low every bus
+pad is released. After a core reset, or a bus reset alone, the chip sweeps
+its tags and answers no address phase until it raises ready. At 120 MHz and
+40 MHz this is 2.20 us after ``rst_core_n`` rises, and 2.20 us after
+``rst_bus_n`` falls or about 0.1 us after it rises, whichever is later
+(interface specification, section 5). SPI frames around a core or SPI reset
+are refused as the interface specification gives in section 2.10, rule 7,
+and a refused frame must be repeated.
 
 
 5. Pin timing at the board

@@ -28,7 +28,7 @@ and the SPI pins to the rising edge of ``spi_sck``.
 =================  =====  ===========  ==================================================
 Pin                Width  Direction    Function
 =================  =====  ===========  ==================================================
-``bus_clk``        1      in           Bus clock, 40 MHz
+``bus_clk``        1      in           Bus clock, 20 to 40 MHz
 ``bus_ad``         32     inout        Multiplexed address and data
 ``bus_par``        4      inout        Odd parity of each byte lane of ``bus_ad``
 ``bus_ts_n``       1      in           Transfer start, low for one cycle per address phase
@@ -43,7 +43,7 @@ Pin                Width  Direction    Function
 ``spi_cs_n``       1      in           SPI chip select
 ``spi_mosi``       1      in           SPI data in
 ``spi_miso``       1      out          SPI data out, high impedance while ``spi_cs_n`` is high
-``core_clk``       1      in           Core clock, 120 MHz
+``core_clk``       1      in           Core clock, 80 to 120 MHz
 ``rst_core_n``     1      in           Core domain reset, active low
 ``rst_bus_n``      1      in           Bus domain reset, active low
 ``rst_spi_n``      1      in           SPI domain reset, active low
@@ -151,6 +151,23 @@ The chip never drives ``bus_dty_n`` except when it offers intervention. When it
 does, the sampled ``bus_dty_n`` carries no information about other agents
 (section 2.6 explains why no other agent can then hold the line modified).
 
+An intervention buffer is in use from the lookup that offers it. A served
+read holds it until edge G+9, at which its last beat is sampled (section
+2.7). A read whose outcome is retried frees it at edge A+11, and a read
+answered with ``rty`` because its result came too late frees it at the edge
+after that result reaches the bus interface, which is edge A+10 or later. A
+``READ`` sampled at the edge before the buffer is freed, or later, finds it
+free. Every ``READ`` after a tenure therefore finds the buffer of the read
+served in it free, and every ``READ`` sampled at edge A+10 or later finds
+free the buffer of a read at A whose outcome was retried.
+
+A capture entry is in use from the address phase of its castout until the
+core frees it and the bus interface has seen the free. The core frees it
+within five core cycles after its install, or one core cycle after it has
+been cancelled and its outcome is known, and later only where intervention
+reads of the data macros hold up the install's data write. A castout sampled
+more than three bus cycles after the core frees the entry can take it.
+
 2.5 Effect on the cache
 -----------------------
 
@@ -182,6 +199,16 @@ An install writes the line into the lowest-numbered invalid way of its set,
 or, when all four ways are valid, into the way that the set's tree pseudo-LRU
 state names. An install updates the pseudo-LRU state.
 
+An install is a lookup of its own, which the chip makes only when no request
+or outcome waits in the core and no other lookup or install is in progress.
+A confirmed entry therefore waits to install while address phases that the
+chip looks up come on consecutive bus cycles, with ``core_clk`` at most three
+times ``bus_clk``. If every older entry has been installed or cancelled by
+edge A+10, and the chip looks up no other address phase sampled from edge
+A+1 to A+12, a confirmed entry installs within 1 bus and 8 core cycles after
+edge A+10, so a ``READ`` of its line sampled at edge A+13 or later sees the
+install (chip specification, section 2.3).
+
 2.6 Guarded lines
 -----------------
 
@@ -200,16 +227,18 @@ chip holds modified without a ``RFO`` or ``KILL`` that invalidates it here.
 2.7 Intervention data tenure
 ----------------------------
 
-For each read that the chip serves, the chip drives ``bus_req_n`` low from an
-edge after A+10. The arbiter answers with ``bus_gnt_n`` low for one cycle,
-sampled at edge G. The chip releases ``bus_req_n`` at edge G+1 and drives the
-eight beats of the line, with correct parity and ``bus_rdy_n`` low, so that
-they are sampled at edges G+2 to G+9. It drives ``bus_ad``, ``bus_par`` and
+For each read that the chip serves, the chip drives ``bus_req_n`` low from
+edge A+12, so that it is first sampled low at A+13, and holds it low until
+the grant. The arbiter answers with ``bus_gnt_n`` low for one cycle, sampled
+at edge G. The chip releases ``bus_req_n`` at edge G+1 and drives the eight
+beats of the line, with correct parity and ``bus_rdy_n`` low, so that they
+are sampled at edges G+2 to G+9. It drives ``bus_ad``, ``bus_par`` and
 ``bus_rdy_n`` only from edge G+1 to edge G+10. The arbiter must not grant any
-agent and no address phase may occur from edge G+1 to G+9. The chip serves
-reads in the order of their address phases, and asks again for the bus for
-the next one no earlier than edge G+9. A grant sampled while ``bus_req_n`` is
-high is ignored.
+agent from edge G+1 to G+9, and no address phase may occur from edge G+1 to
+G+10. The chip serves reads in the order of their address phases. For a read
+with a tenure ahead of it, ``bus_req_n`` goes low at edge G+11 of that tenure
+if that is later than A+12. A grant sampled while ``bus_req_n`` is high is
+ignored.
 
 Data for reads that the chip does not serve comes from memory or another
 agent in their own tenures, which the chip ignores.
@@ -255,7 +284,8 @@ different sets is allowed, since they cannot be told apart at the pins.
 
 The guard rule and the outcome rules are sound only if every other agent on
 the bus behaves as listed below. The protocol model of this chip checks them
-together with the chip's rules.
+together with the chip's rules, except the one on ``READ_ONCE``, which the
+model leaves out (Zlin-L2VC protocol models, section 4).
 
 * A processor holding a line modified answers a ``READ`` with ``dty`` and
   ``shd``, supplies the line, keeps it shared, and memory takes the line from
@@ -266,6 +296,15 @@ together with the chip's rules.
   the line over modified, and retries ``KILL`` and ``WRITE`` of it.
 * A processor whose own castout or write-back of a line has not reached its
   window yet retries every other address phase of that line.
+* A processor holding a line modified answers a ``READ_ONCE`` of it either
+  with ``dty``, supplying the word and keeping the line modified, or with
+  ``rty``, casting the line out before the repeat.
+
+An owner that let memory take its data on a ``READ_ONCE`` and kept the line
+shared would leave the chip's guarded copy older than memory, and the next
+``READ`` with a clean outcome would clear its guard. A ``READ_ONCE`` has a
+single beat, so it cannot carry the line, and under both behaviours above
+the chip's copy is invalidated or replaced before it can be served.
 
 2.10 Detail rules
 -----------------
@@ -276,8 +315,8 @@ The following rules settle cases that the tables above leave open.
    guard when its outcome is clean. A ``READ`` that misses never clears a
    guard, even one that a later install sets.
 2. A ``READ`` whose result missed edge A+9 is answered with ``rty``, but its
-   lookup still has its effects on the cache. It never takes an intervention
-   buffer.
+   lookup still has its effects on the cache. It is never served, and an
+   intervention buffer that its lookup took is freed as section 2.4 gives.
 3. A ``CASTOUT`` or ``WRITEBACK`` with a bad or missing beat still has its
    lookup effects (section 2.5) and is then cancelled by its own ``rty``. A
    phase with an address parity error has no effect on the cache.
@@ -287,11 +326,11 @@ The following rules settle cases that the tables above leave open.
    sampled at the same edge E, for the chip as for every other agent.
 6. A write frame whose edge 40 has passed is carried out even if
    ``rst_spi_n`` falls before the frame ends.
-7. The first frame after a reset is the first frame whose ``spi_cs_n`` falls
-   after the reset pin has risen. A frame during which a reset pin was low
-   is refused. The frame after it is refused as well when fewer than two
-   ``spi_sck`` edges of the refused frame followed the end of the reset, and
-   may be refused otherwise. A master repeats every refused frame.
+7. A frame is refused if ``rst_core_n`` or ``rst_spi_n`` is low at one of its
+   rising edges, or that edge is one of the first two after the later of the
+   two pins rose, and so is the frame after one whose third or later edge was
+   so. Rising edges are counted across frames. A master repeats every refused
+   frame.
 
 3. SPI port
 ===========
@@ -337,21 +376,19 @@ high for at least one ``spi_sck`` period between frames.
 3.2 Not ready
 -------------
 
-The SPI port learns that the core domain has left reset only from
-``spi_sck`` edges. A frame is not accepted (status bit 0, no write, read data
-meaningless) if the core domain was in reset at any rising edge of the frame,
-or if it has been in reset since the last frame. The first frame after any
-reset of the core or SPI domain is therefore always refused, and the master
-repeats it.
+The SPI port learns that the core and SPI domains have left reset only from
+``spi_sck`` edges. A frame around a reset of either domain is not accepted
+(status bit 0, no write, read data meaningless) in the cases of section
+2.10, rule 7, apart from a write under rule 6, and the master repeats it.
 
 4. Registers
 ============
 
 Registers are 32 bits wide, at word addresses 0 to 127. Unlisted addresses
 read 0 and ignore writes. All registers are in the core domain and are reset
-by ``rst_core_n``. Bits that the table below does not list must be written
-0, because a later release may give them a meaning, as release 1.3 did with
-``CTRL[8]``.
+by ``rst_core_n``. ``CTRL`` and ``SCRATCH`` reset to 0. Bits that the table
+below does not list must be written 0, because a later release may give them
+a meaning, as release 1.3 did with ``CTRL[8]``.
 
 =======  ===============  ======  ==========================================================
 Address  Name             Access  Content
@@ -361,13 +398,15 @@ Address  Name             Access  Content
                                   for each bit of ``EVENT``. [8] ``irq`` polarity, 0 active
                                   high, 1 active low (section 4.2)
 0x02     ``STATUS``       R       [0] ready, [1] BIST busy, [2] BIST done since reset, [3] all
-                                  12 macros passed the last BIST, [4] bus domain out of reset
+                                  12 macros passed the last finished BIST, [4] bus domain
+                                  out of reset
 0x03     ``BIST_PASS``    R       [3:0] tag macros of ways 0 to 3, [11:4] data macros, bit
                                   4+2w for the low and 5+2w for the high half of way w. 0
                                   until a BIST has finished
-0x04     ``EVENT``        R/W1C   [0] address parity error, [1] data parity error, [2] tag
-                                  parity error, [3] BIST finished. An event in the cycle of
-                                  its clear leaves the bit set
+0x04     ``EVENT``        R/W1C   [0] address parity error, [1] data parity error in a
+                                  castout beat, [2] tag parity error, [3] BIST finished. A
+                                  missing castout beat sets no bit. An event in the cycle
+                                  of its clear leaves the bit set
 0x05     ``COUNT``        R, WC   [15:0] lines installed, [31:16] interventions offered.
                                   Each holds at 0xFFFF. A write clears both, whatever its
                                   data (section 4.1)
@@ -375,6 +414,9 @@ Address  Name             Access  Content
 0x07     ``REVISION``     R       [15:8] major revision, [7:0] minor revision. 0x00000103
                                   in releases 1.3 and 2.0
 =======  ===============  ======  ==========================================================
+
+``BIST_PASS`` and ``STATUS[3]`` keep the last finished run's result until the
+next run finishes.
 
 Release 2.0 is a new layout of release 1.3 with the same registers, pins
 and behaviour, so it keeps ``REVISION`` at 0x00000103 and ``ID``
@@ -439,7 +481,7 @@ A write frame to ``CTRL`` takes effect between edges 40 and 41 (section
 3.1), and sets the enables and the polarity in the same core cycle. Bits
 [7:4] and [8] read back as written, and the other bits as before.
 
-The ``irq`` register is reset to 0 by ``rst_core_n``, and so is ``CTRL[8]``.
+The ``irq`` register is reset to 0 by ``rst_core_n``, and so is ``CTRL``.
 The pin is therefore low during a core reset in either setting, and low
 after it until software writes ``CTRL``. A board that takes ``irq`` into
 an active-low input sees it asserted over that time and must ignore it
@@ -490,7 +532,8 @@ before edge 40                                 before edge 40 is not carried out
 
 Each domain has its own reset pin. Each reset is asserted asynchronously and
 released in its own domain. Every reset must be held low for at least 200 ns,
-with ``core_clk`` and ``bus_clk`` running. ``spi_sck`` need not run.
+with ``core_clk`` and ``bus_clk`` running at any frequency of section 1.
+``spi_sck`` need not run.
 
 ==================  ========================================================================
 Reset               Effect
@@ -504,17 +547,40 @@ Reset               Effect
 ``rst_bus_n``       The bus interface releases every pin, forgets every accepted phase,
                     capture and intervention, and stops accepting address phases. The core
                     discards the cache contents. Registers keep their values
-``rst_spi_n``       The SPI frame logic is reset and a frame in progress is abandoned.
+``rst_spi_n``       A frame in progress is refused and ``spi_miso`` is driven low.
                     Registers and the cache keep their state
 ==================  ========================================================================
 
-After the core and bus domains are both out of reset, the core cancels every
-capture entry, frees both intervention buffers, writes all 256 sets invalid,
-and then raises ready (``STATUS[0]``). The bus interface accepts address
-phases only while it sees ready, which takes about 5 us after the later of
-the two resets ends. An address phase that is not accepted gets no response
-and has no effect on the chip. A reset of one domain while the other is
-running is allowed at any time.
+An address or data parity error in the last two bus cycles before
+``rst_bus_n`` falls may not set its bit in ``EVENT``. For a data parity error
+these cycles are counted from the last beat of its castout, because
+``EVENT[1]`` is set after that beat.
+
+After a core or bus reset the core cancels every capture entry, frees both
+intervention buffers and writes all 256 sets invalid, one set per core
+cycle. It starts at its third edge after ``rst_core_n`` rises, or, for a bus
+reset alone, at its third edge after ``rst_bus_n`` falls, while the bus
+domain is still in reset. It raises ready (``STATUS[0]``) once the 256 sets
+are written and the bus domain is out of reset and quiet, with every
+accepted phase answered and every committed intervention delivered. The bus
+interface accepts address phases from its second edge after ready rises, up
+to 50 ns later at 40 MHz. The times of ready are given below, in core edges and at 120 MHz and 40 MHz, for
+resets alone and with nothing left to deliver. Each of them can be one edge
+later after a metastable capture in a synchronizer.
+
+===================  ==========================================  ================================
+Reset                ``STATUS[0]`` rises at                      At 120 MHz and 40 MHz
+===================  ==========================================  ================================
+``rst_core_n``       Core edge 264 after ``rst_core_n`` rises    2.20 us after the rise
+``rst_bus_n``        The later of core edge 264 after            2.20 us after the fall (2.0 us
+                     ``rst_bus_n`` falls, and the third core     after a 200 ns reset ends), or
+                     edge after the bus domain's third edge      within 0.1 us after the rise
+                     after it rises                              for a reset of over 2.1 us
+===================  ==========================================  ================================
+
+An address phase that is not accepted gets no response and has no effect on
+the chip. A reset of one domain while the other is running is
+allowed at any time.
 
 6. Memory BIST
 ==============
@@ -527,6 +593,8 @@ March C-, a checkerboard, its inverse, and a row-stripe pattern with its
 inverse. When it has finished it switches the macros back, writes all sets
 invalid, sets ``STATUS[2]``, ``STATUS[3]``, ``BIST_PASS`` and ``EVENT[3]``, and
 raises ready. The cache is empty afterwards. A BIST run takes about 80 us.
+BIST runs whether or not the bus domain is in reset, a bus reset does not
+end it, and ready rises once both domains are out of reset.
 
 7. Test mode
 ============
@@ -540,9 +608,11 @@ functional use ``test_mode`` and ``scan_en`` must be held low.
 
 Because chip select does not reset the SPI frame logic in test mode, a
 master that uses the SPI port then pulses ``rst_spi_n`` before each frame,
-and no frame is refused for a reset. A BIST run started while ``test_mode``
-is high leaves the macros on their functional ports, so it finishes with
-every bit of ``BIST_PASS`` at 0 and ``STATUS[3]`` at 0.
+never inside one, since in test mode the pin also restarts the frame count.
+In test mode a frame is refused only if ``rst_core_n`` or ``rst_spi_n`` is
+low at one of its rising edges. A BIST run started while ``test_mode`` is high
+leaves the macros on their functional ports, so it finishes with every bit
+of ``BIST_PASS`` at 0 and ``STATUS[3]`` at 0.
 
 
 8. Pin timing

@@ -45,9 +45,10 @@ Module                Instance in core    Domain  Content
 ``zl_reset_sync``     in core             any     Asynchronous assert, two-flop release
 ====================  ==================  ======  =============================================
 
-``SNARF_DEPTH`` is a parameter of ``zl_core`` (default 6, legal 4 to 7) and is
-passed to ``zl_snarf_buf``, ``zl_bus_if`` and ``zl_order``. Capture entry
-numbers are 3 bits wide.
+``SNARF_DEPTH`` is a parameter of ``zl_core`` (default 7, legal 4 to 7) and is
+passed to ``zl_snarf_buf``, ``zl_bus_if``, ``zl_order`` and ``zl_tag_pipe``.
+The chip is built with the default of 7 entries, which the synthesis script
+also sets. Capture entry numbers are 3 bits wide.
 
 2. Resets
 =========
@@ -63,13 +64,20 @@ Signal                 Domain  Source pin(s)                               Meani
 ``bus_rst_c_n``        core    ``rst_bus_n``                               bus in reset
 ``bus_rst_n``          bus     ``rst_bus_n``                               bus in reset
 ``core_rst_b_n``       bus     ``rst_core_n``                              core in reset
-``spi_frame_rst_n``    spi     ``rst_spi_n`` and (not test) ``spi_cs_n``   frame reset
 ``spi_core_ok``        spi     ``rst_core_n`` and ``rst_spi_n``            refuse frames
 ``spi_req_rst_n``      spi     ``rst_core_n``                              clear request
 =====================  ======  ==========================================  ==============
 
-Because a synchronizer asserts asynchronously, a domain sees a partner's reset
-at once, and a partner's release two of its own cycles later.
+The core and bus domains register the partner's synchronized reset once in
+their own clock (``bus_up`` in the core, ``core_up`` in the bus domain), and
+every use takes that register. A domain thus sees a partner's reset at its
+next edge, or one edge later after a metastable capture, and the partner's
+release three of its own cycles after the partner's pin rises.
+
+In the SPI domain, the frame registers of ``zl_spi`` are cleared by
+``spi_cs_n`` high, or by ``rst_spi_n`` in test mode. In functional use
+``rst_spi_n`` clears only ``spi_miso`` and the flag that refuses the next
+frame, and refuses the frame in progress through ``spi_core_ok``.
 
 3. Crossing FIFOs
 =================
@@ -82,24 +90,26 @@ Port            Dir  Domain    Function
 ==============  ===  ========  =================================================
 ``wr_clk``      in   write
 ``wr_rst_n``    in   write     Own reset (synchronized)
-``wr_peer_n``   in   write     Reader's reset as seen in the write domain
+``wr_peer_n``   in   write     Reader's registered reset status
 ``wr_en``       in   write     Push, ignored when full
 ``wr_data``     in   write
 ``wr_full``     out  write
 ``rd_clk``      in   read
 ``rd_rst_n``    in   read
-``rd_peer_n``   in   read      Writer's reset as seen in the read domain
+``rd_peer_n``   in   read      Writer's registered reset status
 ``rd_en``       in   read      Pop, ignored when empty
 ``rd_data``     out  read      Head word (registered), valid when not empty
 ``rd_empty``    out  read
 ==============  ===  ========  =================================================
 
 No register that the other side synchronizes has an asynchronous reset. A
-side clears its own pointer synchronously while its peer is in reset, and
-while it has itself been in reset for at least two of its cycles, which is
-after the peer has seen that reset. A side whose peer is in reset shows
-itself empty or full and ignores the peer's pointer. The storage array has no
-reset.
+side clears its own pointer synchronously while its peer status is low, and
+while it has itself been in reset for at least two of its cycles. The peer
+status register is reset with the side, so a side clears its pointer from
+its first edge in reset. The peer takes the change no earlier than two of
+its own edges later, when its registered status is already low. A side whose
+peer status is low shows itself empty or full and ignores the peer's
+pointer. The storage array has no reset.
 
 The head word comes from two read word registers. At every read edge one
 takes the entry at the read pointer (entry 0 on a clear) and the other the
@@ -211,7 +221,7 @@ intervention was offered, whether the hit line was guarded). The operation
 kinds are snoop lookup, outcome action (invalidate, or clear the guard), fill
 install and sweep step. Snoop lookups and outcome actions come from the
 request FIFO in order and have priority. Fill installs and sweep steps issue
-only with the tag write buffer empty and no request waiting.
+only in cycles that these leave free (section 5.2).
 
 The tag word in each tag macro is laid out as below.
 
@@ -239,15 +249,17 @@ source covers a lookup whose macro read happened just before the drain.
 
 The pseudo-LRU bits stay in flops. They are read in S1, written at the end of
 S3, and have their own bypass from S3. A fill install issues only when S1 to
-S3 and the write buffer are empty and no request waits. Without that rule a
-request word that the synchronizer shows one core cycle late lets two fills
-slip into single idle cycles, the write buffer fills, and a lookup takes six
-cycles, which the pipeline model shows. A sweep step issues whenever no
-request waits. Ready is raised only once the last sweep write has reached the
-macros. A castout outcome (confirm or cancel) takes no pipeline slot. An
-outcome action that changes the tags (invalidate, clear the guard) takes one,
-and waits like a request while the write buffer is full. A fill re-checks its
-entry in S2 and writes nothing if the entry was cancelled meanwhile.
+S3 and the write buffer are empty, the request FIFO is empty and the data
+banks have written the previous fill. Without that rule a request word that
+the synchronizer shows one core cycle late lets two fills slip into single
+idle cycles, the write buffer fills, and a lookup takes six cycles, which
+the pipeline model shows. A sweep step issues in every cycle in which no
+other operation is offered. Ready is raised only once the last sweep write
+has reached the macros. A castout outcome (confirm or cancel) takes no
+pipeline slot. An outcome action that changes the tags (invalidate, clear
+the guard) takes one, and waits like a request while the write buffer is
+full. A fill re-checks its entry in S2 and writes nothing if the entry was
+cancelled meanwhile.
 
 5.3 Data banks
 --------------

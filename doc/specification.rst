@@ -69,9 +69,9 @@ Wrappers               ``zl_sram_tag``      any    SRAMs, clock gates and synchr
                        ``zl_reset_sync``
 =====================  ===================  =====  ====================================================
 
-The size parameter is ``SNARF_DEPTH``, the number of capture entries. It is
-planned at 6 and may be set from 4 to 7 after the first synthesis (section
-13).
+The size parameter is ``SNARF_DEPTH``, the number of capture entries, which
+may be set from 4 to 7. The chip is built with 7, the default of ``zl_core``
+and of the synthesis script (section 13).
 
 1.2 Operation
 -------------
@@ -138,8 +138,10 @@ Utilization                    52%
 The tag pipeline issues at most one operation per core cycle. The operations
 are snoop lookups, outcome actions (invalidate, or clear the guard), fill
 installs and sweep steps. Snoop lookups and outcome actions come from the
-request FIFO in bus order and have priority. Fill installs and sweep steps
-issue only when the tag write buffer is empty and no request waits.
+request FIFO in bus order and have priority. A sweep step issues in every
+cycle in which no other operation is offered. A fill install issues only
+when the request FIFO is empty, S1 to S3 and the write buffer are empty, and
+the data banks have written the previous fill (section 2.3).
 
 2.1 Stages
 ----------
@@ -193,9 +195,38 @@ An assertion in the tag pipeline RTL bounds the latency from the first offer
 of an operation to its registered hit at five core cycles, and it is active
 in every bench run.
 
+The budget needs two core cycles for each bus cycle. A bus cycle can bring
+a request and an outcome action, which are two operations, and the results
+of the requests behind a read hit wait in the ordering unit's four-entry
+result queue while the hit's data is read. With fewer core cycles per bus
+cycle a request can wait at the FIFO head longer than the two cycles that
+the budget leaves, which an assertion in the ordering unit reports. The
+chip is therefore specified with ``core_clk`` from 80 MHz, twice the highest
+bus clock.
+
 A fill install does its own lookup once all eight beats of its entry are in
 and its outcome has confirmed it, so its victim way is chosen against the
-current tags.
+current tags. Fills issue one at a time in the bus order of their castouts.
+A request is in S1 to S3 for the three cycles after its S0, and in the write
+buffer for one more cycle when it writes the tags. While address phases that
+reach the core come on consecutive bus cycles and ``core_clk`` is at most
+three times ``bus_clk``, each request is seen at most four core cycles after
+the one before it, so the conditions of section 2 never hold together and a
+confirmed entry waits until the phases stop.
+
+When every older entry has been installed or cancelled by edge A+10 of a
+castout and no other address phase reaches the core from edge A+1 to A+12,
+its fill reaches S3 within 1 bus and 8 core cycles after A+10. The outcome
+word is written at A+11 and seen in the core at most two core cycles later.
+The outcome is taken at once and confirms the entry two cycles after it is
+seen. The only operation that can still be in the pipeline is an outcome
+action from the word of edge A+10, which has left S3 and the write buffer at
+most seven core cycles after A+10, or five after A+11 at 80 MHz. The fill
+issues in the first cycle after both and reaches S3 three cycles later. A
+fill that follows another one issues once the data banks have written both
+halves of that fill, four cycles after that fill's S3 when no intervention
+read comes between, so its own S3 follows seven core cycles after the
+other's.
 
 
 3. Ordering rules
@@ -270,8 +301,9 @@ The bus interface checks parity on every accepted address phase and on every
 captured beat. An address phase with a parity error is answered with retry
 and is not forwarded to the core, so the master repeats it and no agent acts
 on it. A castout with a missing beat or a beat with a parity error is
-answered with retry, and its entry is cancelled by rule 3. Both errors set
-their bits in the event register.
+answered with retry, and its entry is cancelled by rule 3. An address parity
+error sets bit 0 of the event register, and a castout with a beat parity
+error sets bit 1. A missing beat sets no event bit.
 
 A tag word whose stored parity is wrong is treated as invalid, sets the tag
 parity event, and is rewritten by the next install to its way.
@@ -363,6 +395,11 @@ Bus           ``bus_clk``   25 ns            50 ns         0.75 ns / 1.5 ns     
 SPI           ``spi_sck``   100 ns           50 ns         3.0 ns / 1.5 ns           50 ps
 ============  ============  ===============  ============  ========================  ==========
 
+The chip is specified with ``core_clk`` from 80 to 120 MHz and ``bus_clk``
+from 20 to 40 MHz, and is timed at the highest of each. The lowest core
+clock follows from the lookup budget (section 2.3) and the lowest bus clock
+from the reset chains (section 6.1).
+
 Registers that load together, such as a capture entry or a half of an
 intervention buffer entry, are clocked through ``zl_clock_gate``, which
 holds the kit's gate with a test enable (``sg13g2_slgcp_1``). The test
@@ -403,9 +440,12 @@ section 4.
   data is read by the bus side only after its result word. Both arrays are
   therefore stable when read.
 
-A value that changes at time t is seen at the second synchronizer flop no
-later than two periods of the receiving clock after t. The budgets in
-section 8 use this figure.
+A value that changes at least a setup time before a receiving edge is taken
+by the first synchronizer flop at that edge and seen at the second flop one
+period later. A change closer to the edge can resolve to the old value and
+is then seen one edge later, so a change at time t is always seen no later
+than two periods of the receiving clock after t. The budgets in section 8
+use these figures.
 
 
 6. Resets and readiness
@@ -465,24 +505,40 @@ in the SPI domain any register but those named above. The crossings check
 of sign-off does not judge reset-domain crossings.
 
 The minimum reset length must cover the longest chain that a reset has to
-clear. The chains are listed below.
+clear. A reset of one domain clears the FIFO pointers of both sides. Its own
+side clears them at its first edge after the pin falls, and surely at the
+second, because its registered partner status is reset with it. The partner
+side clears its pointers at the edge after it has registered the status,
+which is by its third edge after the fall. After the pin rises, the partner
+side takes the other side's pointers from the cycle after its registered
+status rises (its third edge), with the value that its synchronizer took at
+its second edge. The domain that was in reset takes the partner's pointers
+with the value that its synchronizer takes at its third edge, since its
+synchronizers are held in reset until then. Every cleared pointer must
+therefore have settled before the edge that takes it. The chains below give
+this as a bound on the reset length L, with Tc and Tb the core and bus clock
+periods. The last column is the longest chain over the clocks of section 5.1
+and the clocks at which it occurs.
 
-=====  ==========================================================  ======
-Reset  Step                                                        Time
-=====  ==========================================================  ======
-Bus    Bus side in reset for two of its cycles, from any phase     75 ns
-       (three bus periods)
-Bus    Cleared bus pointer seen by the core (two core periods)     17 ns
-Bus    Total                                                       92 ns
-Bus    Core side registers the status and clears its pointers      25 ns
-       (three core periods)
-Core   Core side in reset for two of its cycles, from any phase    25 ns
-       (three core periods)
-Core   Cleared core pointer seen by the bus (two bus periods)      50 ns
-Core   Total                                                       75 ns
-Core   Bus side registers the status and clears its pointers       75 ns
-       (three bus periods)
-=====  ==========================================================  ======
+=====  =================================================  ==============  ===========  ================
+Reset  Chain                                              Bound on L      120 and      Longest
+                                                                          40 MHz
+=====  =================================================  ==============  ===========  ================
+Core   Core side clears its pointers by its second edge   L > 2Tc - Tb    -8 ns        0 ns (80 and
+       after the fall. The bus side takes them at its                                  40 MHz)
+       second edge after the rise
+Core   Bus side registers the status and clears its       L > 3Tb - 2Tc   58 ns        133 ns (120 and
+       pointers by its third edge after the fall. The                                  20 MHz)
+       core side takes them at its third edge after the
+       rise
+Bus    Bus side clears its pointers by its second edge    L > 2Tb - Tc    42 ns        92 ns (120 and
+       after the fall. The core side takes them at its                                 20 MHz)
+       second edge after the rise
+Bus    Core side registers the status and clears its      L > 3Tc - 2Tb   -25 ns       -13 ns (80 and
+       pointers by its third edge after the fall. The                                  40 MHz)
+       bus side takes them at its third edge after the
+       rise
+=====  =================================================  ==============  ===========  ================
 
 Every asynchronous reset net with more than 32 reset pins is distributed by
 its own buffer tree: the core and bus domain resets (604 and 418 pins), the
@@ -494,20 +550,53 @@ The farthest and the nearest flop of a domain are thus reached through the
 same number of tree stages.
 
 The interface specification (section 5) sets every reset at 200 ns at
-least, with ``core_clk`` and ``bus_clk`` running, which is about twice the
-longest chain. The SPI frame logic needs no clock to reset, so ``spi_sck``
-need not run.
+least, with ``core_clk`` and ``bus_clk`` running at any frequency of section
+5.1. This covers the longest chain, 133 ns for a core reset with a 20 MHz bus
+clock, with 67 ns to spare. A bus clock of 14 MHz would use it up, which
+sets the lowest bus clock at 20 MHz. The SPI frame logic needs no clock to
+reset, so ``spi_sck`` need not run.
 
 6.2 Readiness
 -------------
 
 A reset of the core or of the bus domain discards the cache contents,
-because snoops are lost while either domain is in reset. Once both domains
-are out of reset, the core cancels every capture entry, frees both
-intervention buffer entries and sweeps all 256 sets invalid, one sweep step
-for each set. It then raises ready, which the bus side sees through a
-synchronizer. The bus interface accepts address phases only while it sees
-ready, and a phase that is not accepted gets no response.
+because snoops are lost while either domain is in reset. The core control
+then cancels every capture entry, frees both intervention buffer entries and
+sweeps all 256 sets invalid, one sweep step for each set. The sweep needs
+nothing from the bus domain. It starts when the core leaves its own reset,
+or, for a bus reset alone, as soon as the core sees the reset, while the bus
+domain is still in reset. Ready is raised once the sweep has finished and
+the core sees the bus domain out of reset and quiet, which after a core
+reset also means that the bus side has delivered every intervention that it
+had committed. The bus side sees ready through a synchronizer, and the bus
+interface accepts address phases only while it sees ready. A phase that is
+not accepted gets no response.
+
+The sweep and ready are counted below in core edges, after ``rst_core_n``
+rises for a core reset and after ``rst_bus_n`` falls for a bus reset alone.
+
+=================================================  ==========  ==========
+Step                                               Core reset  Bus reset
+=================================================  ==========  ==========
+Reset synchronizer releases the core               2
+Partner status registered, ready state left                    2
+Sweep state entered                                1           1
+Sweep steps, one set per cycle                     256         256
+Last step through S1 to S3 and the write buffer    4           4
+Ready set (``STATUS[0]``)                          1           1
+Total                                              264         264
+=================================================  ==========  ==========
+
+The bus side's quiet register takes its first value at its third edge after
+``rst_bus_n`` rises. The core takes it through two flops, and ready can
+follow at the next core edge, so a bus reset longer than about 2.1 us ends
+after the sweep and ready follows within three bus and three core cycles of
+its end. The bus interface takes ready through two flops and accepts address
+phases from its second edge after ready rises. Each synchronizer can add one
+edge after a metastable capture. At 120 MHz and 40 MHz, ready therefore
+rises 2.20 us after a core reset ends, 2.20 us after a shorter bus reset
+starts (2.0 us after a 200 ns one ends), and within 0.1 us after a longer one
+ends, and address phases are accepted up to 50 ns later.
 
 A core reset alone stops the bus interface from accepting address phases.
 Every accepted phase still waiting for a result gets retry from its slot. An
@@ -522,18 +611,22 @@ reset.
 6.3 SPI port
 ------------
 
-The SPI frame logic is reset asynchronously while ``rst_spi_n`` is low or
-``spi_cs_n`` is high, which is safe because ``spi_sck`` is low then. With
-``test_mode`` at 1 the ``spi_cs_n`` term is blocked. A register write takes
-effect only after a complete frame, and read frames carry a turnaround byte
-that gives the core-domain register read 800 ns.
+The SPI frame registers are cleared asynchronously while ``spi_cs_n`` is
+high, which is safe because ``spi_sck`` is low then. A low ``rst_spi_n``
+clears only ``spi_miso`` and the flag that refuses the next frame, and
+refuses the frame in progress through ``u_rst_spi_ok``, so it never changes
+the registers from which the request fields load. With ``test_mode`` at 1,
+``rst_spi_n`` clears the frame registers in place of ``spi_cs_n``. A
+register write takes effect only after a complete frame, and read frames
+carry a turnaround byte that gives the core-domain register read 800 ns.
 
-The SPI domain holds a flag that a core reset sets asynchronously, so it
-needs no ``spi_sck`` edge to see even a short reset. A frame is refused if
-the core was in reset at any of its rising edges or has been in reset since
-the last frame. The refusal is shown by the status bit at the end of the
-frame, and the first frame after every reset of the core or SPI domain is
-refused.
+The SPI domain holds a flag (``u_rst_spi_ok``) that a core or SPI reset
+sets asynchronously, so it needs no ``spi_sck`` edge to see even a short
+reset, and that the second ``spi_sck`` edge after both pins are high clears.
+A frame whose third or later edge finds the flag set also refuses the next
+frame. The frames that are refused follow from these edges, as the interface
+specification gives in section 2.10, rule 7. The refusal is shown by the
+status bit at the end of the frame.
 
 
 7. BIST entry and exit
@@ -613,16 +706,29 @@ Core            91.7          Half 0 captured, data macros sample half 1
 Core            100.0         Half 1 captured
 Core            108.3         Way-selected half 1 written into the intervention buffer
 Core            116.7         Result word written, result pointer updated
-Bus A+6         150.0         Latest edge before which the result pointer may move
-Bus A+8         200.0         Result pointer seen at the second bus synchronizer flop
+Bus A+7         175.0         First bus synchronizer flop takes the result pointer
+Bus A+8         200.0         Result pointer seen at the second flop, result word taken
+                              by the slot
 Bus A+9         225.0         Response flops loaded, sampled by the bus at A+10
 ==============  ============  ===========================================================
 
-A result pointer that moves before edge A+6 is seen by edge A+8. The read
-hit moves it at 116.7 ns, so 33 ns (four core cycles) remain for a
-write-buffer hold and for queueing behind earlier operations. Results
-without data (castouts, kills, misses) are written at the end of S3, about
-42 ns earlier. A result that misses the deadline is answered with retry.
+The slot takes a result that arrives in the cycle before A+9 straight from
+the FIFO, so the result pointer must move at least a setup time before edge
+A+7 (section 5.3). A pointer that moves later, or so close to A+7 that the
+first flop resolves to the old value, is seen at A+9, and the phase is
+answered with retry. The read hit moves it at 116.7 ns, so 58 ns (seven core
+cycles) remain for a write-buffer hold and for queueing behind earlier
+operations. Results without data (castouts, kills, misses) are written at
+the end of S3, about 42 ns earlier.
+
+In clock periods, the read hit moves the result pointer at most 11 core
+periods after edge A+1, two for the request FIFO's synchronizer and nine
+from S0 to the result word. It meets edge A+9 while 11 core periods are
+shorter than 6 bus periods by the setup time, which holds down to a core
+clock of about 74 MHz with a 40 MHz bus clock, and lower with a slower bus
+clock. At the lowest specified core clock of 80 MHz, 12.5 ns remain, less
+than one core cycle, so a read hit that is held or queued for a cycle can
+miss A+9 there.
 
 8.3 Bus clock to output
 -----------------------
@@ -1171,7 +1277,7 @@ Bridge between two bits of one word                           No        No      
 13. Size estimate
 =================
 
-The flop estimate at the planned depth of 6 is given below.
+The flop estimate for a depth of 6 is given below.
 
 =======================================================  ==========
 Group                                                    Flops
@@ -1205,9 +1311,9 @@ Depth        Flops   Cells   Cell area (mm2)    Core height (um)
 ===========  ======  ======  =================  ================
 
 Two entries carry the full castout rate (section 1.2), and the others hold
-castouts whose fills wait. The first synthesis sets the depth within 4 to 7,
-and the workload run must then show no castout retry at the full rate. All
-figures in this section are estimates until that synthesis.
+castouts whose fills wait. The chip is built with a depth of 7 (section
+1.1), and the workload run shows no castout retry at the full rate. The
+figures in this section are estimates made before the first synthesis.
 
 
 14. RTL freeze
