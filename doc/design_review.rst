@@ -29,7 +29,10 @@ specification section 15.6) before its ECO script was written, worked
 twenty-four cases (DR-75 to DR-98), of which eighteen were faults and six
 held. A ninth, of the release 2.0 clock plan (chip specification section
 11) before the flow was changed, worked twenty-four cases (DR-99 to
-DR-122), of which eighteen were faults and six held. Every fix is now part
+DR-122), of which eighteen were faults and six held. A tenth, of the
+release 2.1 reset crossing change (chip specification section 6.1) after
+its first RTL commit, worked eleven cases (DR-123 to DR-133), of which
+three were faults and eight held. Every fix is now part
 of the specification, the constraints, the flow or the ECO patches and
 scripts.
 
@@ -579,6 +582,43 @@ DR-121  Chip 12.1's chain figures are those of 1.3,     Low       Chip 12.1 give
         and a load of the 1,113-flop chain takes 55.7             lengths                               own scan shift
         us at 20 MHz
 DR-122  Chip 11 cited a run record by file name         Low       Cited by title and section            Reading of chip 11
+DR-123  A bus reset falls at any phase of the core      holds     None                                  Partner reset check; reset_sweep,
+        cycle with the core control in each of its                                                      reset_random
+        11 states
+DR-124  A core reset falls with a read hit's result     holds     None                                  Partner reset check; reset_alone,
+        in the result FIFO at A+8 to A+11, or during                                                    reset_random
+        an intervention tenure
+DR-125  A push split by the writer's own reset is       holds     Chip 6.1 states the condition, and    Reset path delays on the final
+        read only if the reader's status path is                  the FIFO's comment gives the reason   layout (release 2.1 record)
+        about one reader period slower than the
+        writer's reset path, since the pointer needs
+        two reader edges and the status at most two.
+        The FIFO's comment gave the wrong reason
+DR-126  A metastable capture of ``bus_up`` or           Low       Chip 6.1 gives the slack from both    Slack from both registers at slow
+        ``core_up`` must resolve within the slack of              registers at slow on the final        (release 2.1 record)
+        their fan-out (636 and 592 register pins,                 layout as their resolution time
+        up to 26 gates), and no figure was given
+DR-127  Release: the status rises three receiving       holds     None                                  reset_alone, reset_random (access
+        cycles after the pin, against the other                                                         in the first cycle after a reset)
+        side's pointer clears and ready
+DR-128  Both resets together at 200 ns, core clock      holds     None                                  reset_random
+        120 MHz and bus clock 40 MHz
+DR-129  ``rst_spi_n`` alone falling near edge 8 or      Medium    In functional use chip select alone   Partner reset check (its 2.0
+        40 cleared the count, command and shift                   clears the frame registers; the       ``zl_spi`` case); spi (SPI reset
+        registers within the cycle in which the                   request fields load at every request  before and after edge 40)
+        request registers, which only a core reset                edge and only ``req_tgl`` takes
+        clears, took their data: a read of                        accept (chip 6.1, 6.3)
+        ``REVISION`` could become a write of ``CTRL``
+DR-130  A core reset splits ``spi_core_ok`` or          holds     None                                  Partner reset check; spi
+        ``req_rst_n`` at a frame edge
+DR-131  Test mode and scan with the two new             holds     None                                  Own scan shift and reset-x
+        registers
+DR-132  Any other place where one domain's reset        holds     None                                  Partner reset check
+        reaches another domain's logic
+DR-133  The check followed only the four                Low       The check follows the three pads and  ``make test-partner-reset``
+        synchronizer outputs: the raw ``rst_bus_n``               both own resets, with a case each
+        pad or the bus domain's own reset in the
+        core control passed it
 ======  ==============================================  ========  ====================================  ====================================
 
 
