@@ -478,11 +478,14 @@ The SPI domain sees the core reset through ``u_rst_core_s``, which resets
 the request registers asynchronously, and through ``u_rst_spi_ok``, whose
 pin is the AND of ``rst_core_n`` and ``rst_spi_n`` and which refuses frames.
 ``spi_sck`` runs only inside a frame, so this status is used as it falls. It
-reaches only the request registers, which the same pad holds in reset, and
-the frame registers ``refused``, ``stale`` and ``spi_miso``. A frame whose
-edge meets the fall is refused at that edge or the next, or, at its last
-status edge, has the status bit decided by ``spi_miso`` alone, so a split
-capture there gives one of the outcomes of section 6.3.
+reaches the frame registers ``refused``, ``stale`` and ``spi_miso`` and the
+request toggle ``req_tgl``. The request fields load at every request edge
+from frame registers that no reset changes within a frame in functional use
+(section 6.3), and only the toggle takes the status. A split capture at an
+edge therefore decides only whether the frame is refused at that edge or the
+next, whether the request is made, or, at the last status edge, the status
+bit alone, and each of these is an outcome of interface specification
+section 2.10, rules 6 and 7.
 
 No FIFO pointer that another domain synchronizes has an asynchronous reset.
 A FIFO side clears its pointers synchronously while its registered partner
@@ -501,7 +504,12 @@ the order of events only. The partner reset check (``make partner-reset``,
 run by ``make signoff`` and CI) follows each partner status through the
 generic netlist to the register pins it reaches. It fails if, in the core
 or bus domain, any pin but the data pin of the one register is reached, or
-in the SPI domain any register but those named above. The crossings check
+in the SPI domain any register but those named above. It also follows the
+three reset pads with ``test_mode`` at 0, which may reach only reset pins of
+their synchronizers and, for ``rst_spi_n``, of ``spi_miso``, ``stale`` and
+the acknowledge synchronizer, whose changes may in turn reach only frame
+registers, and each domain's own reset, which may reach registers of its own
+clock only. The crossings check
 of sign-off does not judge reset-domain crossings.
 
 The minimum reset length must cover the longest chain that a reset has to
@@ -613,8 +621,8 @@ reset.
 
 The SPI frame registers are cleared asynchronously while ``spi_cs_n`` is
 high, which is safe because ``spi_sck`` is low then. A low ``rst_spi_n``
-clears only ``spi_miso`` and the flag that refuses the next frame, and
-refuses the frame in progress through ``u_rst_spi_ok``, so it never changes
+clears only ``spi_miso``, the flag that refuses the next frame and the
+acknowledge synchronizer, and refuses the frame in progress through ``u_rst_spi_ok``, so it never changes
 the registers from which the request fields load. With ``test_mode`` at 1,
 ``rst_spi_n`` clears the frame registers in place of ``spi_cs_n``. A
 register write takes effect only after a complete frame, and read frames
