@@ -21,7 +21,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
         clock-tree test-clock-tree bus-transition test-bus-transition worst-paths scan-shift test-scan-shift signoff gds picture-final reset-x reset-x-synth test-reset-x ir ir-maps ir-report clock-cell-drop test-clock-cell-drop ci-flow clean-pnr \
         views test-views pad-list strict-antenna test-strict-antenna released-gds test-released-gds \
         count-proof count-saturate spare-reach spare-distance test-spare-distance clock-power test-clock-power \
-        partner-reset test-partner-reset
+        partner-reset test-partner-reset partner-reset-paths
 
 all: place check-floorplan
 
@@ -358,6 +358,13 @@ partner-reset:
 
 test-partner-reset:
 	PARTNER_RESET_OUT=$(CURDIR)/build/partner_reset_cases bash scripts/partner_reset/partner_reset.sh --cases
+
+# Slack from the two status registers and the pads' paths to them at slow,
+# on the sign-off run's parasitics (figures of specification section 6.1)
+partner-reset-paths:
+	ODB=$(PNR)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  $(OPENROAD) scripts/partner_reset/paths.tcl > $(SIGNOFF_OUT)/partner_reset_paths.rpt; \
+	  status=$$?; grep partner_reset_paths $(SIGNOFF_OUT)/partner_reset_paths.rpt; exit $$status
 
 # Both counters driven to 0xFFFF by bus traffic (about a minute), too long
 # for the runs of design.json
