@@ -116,9 +116,9 @@ Pin              Low for      Condition
 The lowest core clock keeps the tag lookup within its budget at a 40 MHz
 bus clock, and at the lowest bus clock the 200 ns still covers the longest
 chain that a reset must clear (133 ns, for a core reset), as the chip
-specification derives in sections 2.3 and 6.1. All three resets should be held low while the
-supplies ramp and until the clocks run. While ``rst_bus_n`` is low every bus
-pad is released. After a core reset, or a bus reset alone, the chip sweeps
+specification derives in sections 2.3 and 6.1. All three resets should be
+held low while the supplies ramp and until the clocks run. While
+``rst_bus_n`` is low every bus pad is released. After a core reset, or a bus reset alone, the chip sweeps
 its tags and answers no address phase until it raises ready. At 120 MHz and
 40 MHz this is 2.20 us after ``rst_core_n`` rises, and 2.20 us after
 ``rst_bus_n`` falls or about 0.1 us after it rises, whichever is later
