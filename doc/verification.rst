@@ -631,3 +631,42 @@ The locked bench leaves these items open, and they stay listed:
 * A comment in the bench calls the bound of twelve bench runs a locked
   limit, where it is sign-off's design check.
 * The bench states no latency from an event to ``EVENT`` and assumes 2 us.
+
+
+13. Release 2.1
+===============
+
+Release 2.1 registers each partner reset status once in the receiving
+domain and loads the SPI request fields from registers that no reset
+changes within a frame (chip specification, section 6.1). The function at
+the pins is that of 2.0 in every case that zero-delay simulation can show,
+so the bench is the locked 1.3 bench unchanged, and its twelve runs, the
+gate simulations, coverage and mutants run as before. The reset runs
+(``reset_alone``, ``reset_sweep``, ``reset_random``) drive the resets at
+their minimum length in every cycle of a crossing, but a zero-delay
+simulation cannot split one capture between two flops, so the split is
+covered by a structural check alone.
+
+=====================  ====================================================  ============================
+Check                  Fails when                                            Bad cases
+=====================  ====================================================  ============================
+``partner-reset``      In the generic netlist of ``rtl/``, a partner reset   ``test-partner-reset``, 7
+                       status reaches any pin but the data pin of its one    cases: the 2.0 RTL (bus,
+                       register (core and bus domains) or a register         core and SPI rules), the
+                       outside the listed SPI frame and request registers,   2.0 ``zl_spi`` alone, a
+                       a reset pad reaches any pin but a reset pin of its    second register of the raw
+                       synchronizers or of the listed SPI registers, or a    status, a new SPI use, the
+                       domain's own reset reaches a register of another      raw ``rst_bus_n`` pad and
+                       clock                                                 the bus domain's own reset
+                                                                             in the core control
+=====================  ====================================================  ============================
+
+``make partner-reset-paths`` reports, on the final layout, the setup slack
+of the paths that start at the two status registers and the latest arrival
+of each pad's fall at their data pins, at slow. It prints figures for the
+chip specification and judges nothing.
+
+Not checked: no simulation forces a split capture in the repository's
+bench. The check follows register outputs only where a pad resets a listed
+SPI register, so a split that an own reset causes through registers of its
+own domain is left to the argument of chip specification section 6.1.
