@@ -92,10 +92,49 @@ if {$step eq "repair"} {
   # routed flops) and at the far end of an SPI tree buffer's net. A buffer
   # driver below sg13g2_buf_16 is sized up one step, which keeps its routed
   # net, and the slow sinks of any other driver move behind a sg13g2_buf_8
-  # at their centre.
+  # at their centre. A larger driver does not help a sink whose edge is set
+  # by the wire: in run 46 an SPI tree buffer 320 um above its sinks, which
+  # lay in two groups 500 um apart, was sized to sg13g2_buf_16 and left six
+  # pins at 0.31 ns. Slow sinks over 200 um from any driver therefore move
+  # behind a sg13g2_buf_8 for each group of them within 100 um.
   set next_size {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set far_sink   [dbu 200]
+  set group_span [dbu 100]
   set clock_resized 0
   set clock_buffers 0
+
+  proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+
+  proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+  }
+
+  proc buffer_sinks {net sinks} {
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [centre [$iterm getInst]] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    incr ::clock_buffers
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_sink_buffer_$::clock_buffers]
+    set next [odb::dbNet_create $block clock_sink_buffer_net_$::clock_buffers]
+    $next setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $next
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $next
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+  }
+
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -115,30 +154,38 @@ if {$step eq "repair"} {
     if {$driver eq "" || [llength $slow] == 0} {
       continue
     }
+    set far {}
+    foreach iterm $slow {
+      if {[distance [centre [$iterm getInst]] [centre $driver]] > $far_sink} {
+        lappend far $iterm
+      }
+    }
     set master [[$driver getMaster] getName]
-    if {[dict exists $next_size $master]} {
+    if {[llength $far] > 0} {
+      set groups {}
+      foreach iterm $far {
+        set here [centre [$iterm getInst]]
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+          set group [lindex $groups $index]
+          if {[distance $here [centre [[lindex $group 0] getInst]]] <= $group_span} {
+            lset groups $index [concat $group [list $iterm]]
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} {
+          lappend groups [list $iterm]
+        }
+      }
+      foreach group $groups {
+        buffer_sinks $net $group
+      }
+    } elseif {[dict exists $next_size $master]} {
       $driver swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
       incr clock_resized
     } else {
-      set x 0
-      set y 0
-      foreach iterm $slow {
-        set box [[$iterm getInst] getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      incr clock_buffers
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_sink_buffer_$clock_buffers]
-      set next [odb::dbNet_create $block clock_sink_buffer_net_$clock_buffers]
-      $next setSigType CLOCK
-      foreach iterm $slow {
-        $iterm disconnect
-        $iterm connect $next
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $next
-      $buffer setLocation [expr {$x / [llength $slow]}] [expr {$y / [llength $slow]}]
-      $buffer setPlacementStatus PLACED
+      buffer_sinks $net $slow
     }
   }
   puts "clock sink drivers sized up: $clock_resized, sink buffers added: $clock_buffers"
