@@ -95,8 +95,9 @@ if {$step eq "repair"} {
   # at their centre. A larger driver does not help a sink whose edge is set
   # by the wire: in run 46 an SPI tree buffer 320 um above its sinks, which
   # lay in two groups 500 um apart, was sized to sg13g2_buf_16 and left six
-  # pins at 0.31 ns. Slow sinks over 200 um from any driver therefore move
-  # behind a sg13g2_buf_8 for each group of them within 100 um.
+  # pins at 0.31 ns. Slow sinks over 200 um from a driver therefore move
+  # behind a sg13g2_buf_8 for each group of them within 100 um, and the
+  # nearer ones are served as before.
   set next_size {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set far_sink   [dbu 200]
   set group_span [dbu 100]
@@ -161,6 +162,12 @@ if {$step eq "repair"} {
       }
     }
     set master [[$driver getMaster] getName]
+    set near {}
+    foreach iterm $slow {
+      if {$iterm ni $far} {
+        lappend near $iterm
+      }
+    }
     if {[llength $far] > 0} {
       set groups {}
       foreach iterm $far {
@@ -181,11 +188,15 @@ if {$step eq "repair"} {
       foreach group $groups {
         buffer_sinks $net $group
       }
-    } elseif {[dict exists $next_size $master]} {
+    }
+    if {[llength $near] == 0} {
+      continue
+    }
+    if {[dict exists $next_size $master]} {
       $driver swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
       incr clock_resized
     } else {
-      buffer_sinks $net $slow
+      buffer_sinks $net $near
     }
   }
   puts "clock sink drivers sized up: $clock_resized, sink buffers added: $clock_buffers"
@@ -209,6 +220,48 @@ if {$step eq "repair"} {
     }
   }
   puts "slow buffers sized up: $slow_resized"
+
+  # The ECO's buffer beside a long net's driver does not serve loads spread
+  # along the die. In run 46 a BIST address net ran 1.8 mm from its
+  # sg13g2_buf_8 to four fanout buffers and left 2.71 ns at slow against
+  # the cells' 2.51 ns. The input pins of a signal net still over 2.0 ns at
+  # slow move behind a sg13g2_buf_8 half way between the driver and their
+  # centre, which halves the wire on each side.
+  set far_loads 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isCore]
+                && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        if {[get_property [sink_pin $iterm] slew_max] > 2.0} {
+          lappend slow $iterm
+        }
+      }
+    }
+    if {$driver eq "" || [llength $slow] == 0} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $slow {
+      lassign [centre [$iterm getInst]] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    lassign [centre $driver] driver_x driver_y
+    set x [expr {($driver_x + $x / [llength $slow]) / 2}]
+    set y [expr {($driver_y + $y / [llength $slow]) / 2}]
+    incr far_loads
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $slow {sink_pin $iterm}] \
+      -location [list [microns $x] [microns $y]] -buffer_name far_load_buffer_$far_loads
+  }
+  puts "slow signal loads moved behind a buffer: $far_loads nets"
 
   # The SRAM inputs allow 0.595 ns at slow. The ECO buffers those over
   # 0.55 ns on its own extraction, and run 23's second detailed route here
