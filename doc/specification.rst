@@ -1034,11 +1034,18 @@ four tag macros and every register below the lower data row, including the
 intervention buffer in the bus region. Its root buffer is fed through a
 buffer that stands in the gap of the lower row under the pad, which keeps
 the trunk in that gap. The trunk thus crosses each data row once, and
-neither tree crosses a row. The root, trunk, gap and region buffers are
-``sg13g2_buf_16``, because each drives a hop of 100 to 400 um on Metal4
-and Metal5.
+neither tree crosses a row. Each region spans the core's width, 10 to 15
+times its height, and the tree builder's topology does not follow such a
+band: given the whole lower region from one root, it reached sinks east of
+the trunk through branch buffers up to 1.6 mm west of them. Each region
+buffer therefore drives two half-region roots, one for the sinks west of
+the trunk and one for those east of it, each at the middle of its sinks'
+span on the region's side of the macro row, and the tree builder builds
+one tree from each of the four roots. The root, trunk, gap, region and
+half-region buffers are ``sg13g2_buf_16``, because each drives a hop of
+100 to 1,100 um on Metal4 and Metal5.
 
-Below the region buffers the tree builder places ``sg13g2_buf_8`` tree
+Below the half-region roots the tree builder places ``sg13g2_buf_8`` tree
 buffers and ``sg13g2_buf_4`` leaf buffers. A leaf holds at most 8 sinks
 (the kit's fanout limit) within 120 um. At typical, ``sg13g2_buf_4``
 drives 94 fF with a 107 ps edge, and a leaf of eight sinks carries 70 to

@@ -218,6 +218,7 @@ if {$step eq "build"} {
     [$gap findITerm A] connect $trunk_net
     [$lower findITerm A] connect $gap_net
     set counts {channel 0 lower 0}
+    set halves [dict create]
     foreach iterm $loads {
       set box [[$iterm getInst] getBBox]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -225,13 +226,44 @@ if {$step eq "build"} {
         set y [[$iterm getBBox] yMin]
       }
       set side [expr {$y >= $boundary ? "channel" : "lower"}]
-      $iterm disconnect
-      $iterm connect [expr {$side eq "channel" ? $channel_net : $lower_net}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      dict lappend halves $side,[expr {$x < $gapx ? "west" : "east"}] [list $x $iterm]
       dict incr counts $side
     }
     puts [format "core clock regions: channel %d sinks, lower %d sinks, trunk at x %.1f um" \
       [dict get $counts channel] [dict get $counts lower] [microns $gapx]]
-    list [$channel_net getName] [$lower_net getName]
+
+    # Each region spans the die's width, 10 to 15 times its height, and the
+    # tree builder's topology does not follow such a band: in run 48 the
+    # lower region's gate tree took its sinks east of the trunk through
+    # branch buffers up to 1.6 mm west of them, and its latest sink came
+    # 0.35 ns later than in 2.0 (3.232 against 2.883 ns before balancing).
+    # Each region is therefore halved at the trunk, and each half gets its
+    # own tree from a root at the middle of its sinks' span, on the region's
+    # own side of the macro row.
+    set nets {}
+    foreach half [lsort [dict keys $halves]] {
+      lassign [split $half ,] side direction
+      set sinks [dict get $halves $half]
+      set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+      set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+      set y [expr {$side eq "channel" ? $channel_y : $below_y}]
+      set cell [odb::dbInst_create $::block $buf16 clock_region_${side}_$direction]
+      set net  [odb::dbNet_create $::block clock_region_${side}_${direction}_net]
+      $net setSigType CLOCK
+      [$cell findITerm A] connect [expr {$side eq "channel" ? $channel_net : $lower_net}]
+      [$cell findITerm X] connect $net
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      foreach sink $sinks {
+        [lindex $sink 1] disconnect
+        [lindex $sink 1] connect $net
+      }
+      puts [format "core clock half %s %s: %d sinks from x %.1f to %.1f um" $side $direction \
+        [llength $sinks] [microns [lindex $xs 0]] [microns [lindex $xs end]]]
+      lappend nets [$net getName]
+    }
+    return $nets
   }
   set core_clock_nets [split_core_clock]
   global_connect
@@ -253,7 +285,7 @@ if {$step eq "build"} {
   # clusters it let span 1,569 um by default: one leaf drove eight of them
   # across the bank channel, and data macro 6's A_CLK had a 2.3 ns edge on
   # global-route parasitics (run 19's first try). They take the registers'
-  # diameter. The core clock's trees start at its two region buffers.
+  # diameter. The core clock's trees start at its four half-region roots.
   # Leaves are sg13g2_buf_4 and tree buffers sg13g2_buf_8: the 1.x flow's
   # sg13g2_buf_16 everywhere drew 12.4 of the 17.8 mW of clock power, most
   # of it in leaves of about 75 fF that a sg13g2_buf_4 drives in 107 ps.
