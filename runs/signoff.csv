@@ -7,11 +7,11 @@ zlin_l2vc-bist,bench_interventions,64
 zlin_l2vc-bist,bench_late_retries,0
 zlin_l2vc-bist,bench_workload_end_ns,62854.9
 zlin_l2vc-bist,bench_workload_start_ns,8929.9
-zlin_l2vc-bist,cell_area_um2,789349
+zlin_l2vc-bist,cell_area_um2,784801
 zlin_l2vc-bist,core_area_um2,4.13937e+06
-zlin_l2vc-bist,core_power_mw,51.7338
+zlin_l2vc-bist,core_power_mw,50.9903
 zlin_l2vc-bist,die_area_um2,8.57237e+06
-zlin_l2vc-bist,power_mw,137.804
+zlin_l2vc-bist,power_mw,137.059
 zlin_l2vc-count-workload,bench_capture_held,7
 zlin_l2vc-count-workload,bench_capture_retried,3
 zlin_l2vc-count-workload,bench_castout_bus_cycles,9
@@ -83,17 +83,17 @@ zlin_l2vc-workload,bench_interventions,64
 zlin_l2vc-workload,bench_late_retries,0
 zlin_l2vc-workload,bench_workload_end_ns,62854.9
 zlin_l2vc-workload,bench_workload_start_ns,8929.9
-zlin_l2vc-workload,cell_area_um2,789349
+zlin_l2vc-workload,cell_area_um2,784801
 zlin_l2vc-workload,core_area_um2,4.13937e+06
-zlin_l2vc-workload,core_power_mw,24.0137
+zlin_l2vc-workload,core_power_mw,23.2617
 zlin_l2vc-workload,die_area_um2,8.57237e+06
-zlin_l2vc-workload,excepted_endpoints,7756
+zlin_l2vc-workload,excepted_endpoints,7728
 zlin_l2vc-workload,exceptions,31
-zlin_l2vc-workload,hold_slack_ns,0.060028
+zlin_l2vc-workload,hold_slack_ns,0.02456
 zlin_l2vc-workload,max_delays_ns,87.4995
 zlin_l2vc-workload,period_ns,8.333
-zlin_l2vc-workload,power_mw,137.406
-zlin_l2vc-workload,setup_slack_ns,0.100976
+zlin_l2vc-workload,power_mw,136.649
+zlin_l2vc-workload,setup_slack_ns,0.133207
 zlin_l2vc-workload,synth_cells,30314
-zlin_l2vc-workload,timed_endpoints,53589
-zlin_l2vc-workload,wire_length_um,3.93324e+06
+zlin_l2vc-workload,timed_endpoints,53575
+zlin_l2vc-workload,wire_length_um,3.91843e+06
