@@ -899,3 +899,29 @@ DR-121  Chip 12.1: chains of 1,112, 1,112, 1,112, 1,113, 880, 880, 880
         and 99 flops
 DR-122  Chip 11 cites the record by title
 ======  ===============================================================
+
+The findings of the tenth review are covered by run 50, ``make signoff``
+of the final 2.1 layout from a clean checkout, and by run 49 on the same
+GDS, with the results below.
+
+======  ===============================================================
+ID      Result of its covering run
+======  ===============================================================
+DR-123  Partner reset check passes (run 50); bench runs reset_sweep and
+        reset_random pass on the RTL and on both netlists (run 50)
+DR-124  Partner reset check passes; bench runs reset_alone and
+        reset_random pass (run 50)
+DR-125  On the final layout the pads' falls reach the status registers'
+        data pins in 3.392 ns (``bus_up``) and 4.087 ns (``core_up``) at
+        slow, shorter than a reader period (run 49, chip 6.1)
+DR-126  Setup slack from ``bus_up`` 0.976 ns and from ``core_up``
+        14.198 ns at slow on the final layout (run 49, chip 6.1)
+DR-127  Bench runs reset_alone and reset_random pass (run 50)
+DR-128  Bench run reset_random passes (run 50)
+DR-129  Partner reset check passes on 2.1 and fails on the 2.0
+        ``zl_spi`` case; bench run spi passes (run 50)
+DR-130  Partner reset check and bench run spi pass (run 50)
+DR-131  Own scan shift through all 8 chains and reset-x pass (run 50)
+DR-132  Partner reset check passes (run 50)
+DR-133  ``make test-partner-reset`` catches 7 of 7 cases (run 50)
+======  ===============================================================

@@ -37,4 +37,8 @@ Document                                                Content
                                                         open items
 `Zlin-L2VC release 1.3 <release_1.3.rst>`_              The metal-only polarity fix: commit, runs,
                                                         masks, results and open items
+`Zlin-L2VC release 2.0 <release_2.0.rst>`_              The new layout for clock power: commit, runs,
+                                                        results and open items
+`Zlin-L2VC release 2.1 <release_2.1.rst>`_              Partner reset status and the halved clock
+                                                        regions: commit, runs, results and open items
 ======================================================  ====================================================

@@ -19,9 +19,10 @@ The package and board team receives the GDS, the Zlin-L2VC pad list and
 the Zlin-L2VC static IR drop report. Pin behaviour and bus timing are
 defined in the Zlin-L2VC interface specification, and the floorplan in the
 Zlin-L2VC chip specification, section 9. Layout figures are those of run 17, the first
-full sign-off run, and of run 43, the release 2.0 layout, where 2.0 differs.
-Release 2.0 has the pins, pads, supplies, pin timing and register map of
-release 1.3, so a board made for 1.3 takes it unchanged.
+full sign-off run, and of runs 43 and 49, the release 2.0 and 2.1 layouts,
+where those differ. Releases 2.0 and 2.1 have the pins, pads, supplies, pin
+timing and register map of release 1.3, so a board made for 1.3 takes them
+unchanged.
 
 
 1. Die
@@ -41,7 +42,8 @@ Seal ring margin              70 um                       From the die edge to t
 South pad pitch               82 um                       55 pads, 2 um filler between pads
 North pad pitch               about 240.4 um              19 pads spread evenly
 Standard cells                42,218, 0.833 mm2           Without fill; 37,477 and 0.784 mm2
-                                                          in release 2.0 (run 43)
+                                                          in release 2.0 (run 43), 37,464
+                                                          and 0.785 mm2 in 2.1 (run 49)
 ============================  ==========================  =====================================
 
 
@@ -285,8 +287,8 @@ layout or holds no cell. ``make test-views`` shows that the read-back
 catches a truncated LEF or GDS, a Liberty file without its cell, a missing
 SPEF and an SDC that names an unknown pin. The views of run 17 were built
 and read back this way, and none is kept in the repository. The views of
-release 2.0 were built from run 43's final database and parasitics and read
-back (``make views``: PASS).
+release 2.1 were built from run 49's final database and parasitics (the
+GDS of run 50) and read back (``make views``: PASS).
 
 ===========  ======================================================  ==========================
 View         Content                                                 Corners or modes
@@ -364,13 +366,26 @@ and none is in a scan chain. The cluster numbers of 2.0 are not those of
 10. Open items
 ==============
 
-The items below are open for the integration of release 2.0 (run 43),
-whose sign-off findings stand in the pending list: the pad load of the 40
-bidirectional pads and ``spi_miso``, and the top layer reading of the 58
-bond pad ports. Setup, hold, the core clock's skew and insertion, pin slew,
-power and utilization are met in run 43. The kit's ``sg13g2_maximal``
-table and its other tables have not yet run on the 2.0 GDS. The items of
-release 1.3 follow.
+The items below are open for the integration of release 2.1 (run 49's
+layout, built again by run 50 from a clean checkout). Its sign-off findings
+stand in the pending list: the pad load of the 40 bidirectional pads and
+``spi_miso``, and the top layer reading of the 58 bond pad ports. Setup,
+hold, the core clock's skew (0.500 ns) and insertion (3.124 ns against
+3.5 ns), pin slew, power, drop and utilization are met.
+
+* The kit's antenna deck with only real diodes as protection marks no net
+  on the 2.1 GDS. The kit's 37 other DRC tables give 9,842 markers, all
+  inside the SRAM and clamp cells (``metal1_pin_Offgrid``) or in the pad
+  ring where the bond pads meet their I/O cells (``Pad.fR``), equal by rule
+  and cell to 2.0's; ``sg13g2_maximal`` gives the 580 recommended-rule
+  markers inside the bond pad cells of 1.0 to 1.3 (576 ``Pad.kR``, 4
+  ``Pad.d1R``). One ``sg13g2_maximal`` run took 3 hours 40 minutes.
+* The clock pin slew is 144.99 ps at typical against 150 ps, closer to the
+  limit than in 2.0 (119.6 ps).
+* A metastable capture of a partner reset status has 0.976 ns (core) and
+  14.198 ns (bus domain) to resolve at slow (chip specification 6.1).
+* The items of release 1.3 below that concern the board (pull-ups,
+  ``REVISION``, ``irq`` polarity) hold for 2.1 as well.
 
 The items below are open for the integration of release 1.3 (run 39, the
 polarity fix on the spares of release 1.2, and runs 40 and 41, the same

@@ -474,6 +474,19 @@ the partner's pin rises. A word that the partner wrote at the edge of its
 reset is not read, because its pointer needs two receiving edges after that
 edge to arrive and the registered status is low by then.
 
+On the final 2.1 layout (``make partner-reset-paths`` on the sign-off
+parasitics of run 49, at slow), the fall of ``rst_bus_n`` reaches the data
+pin of ``bus_up`` 3.392 ns after the pad, and the fall of ``rst_core_n``
+the data pin of ``core_up`` 4.087 ns after it. A push that the writer's own
+reset splits could be read only if the reader's status path were about one
+reader period (8.333 ns in the core, 25 ns in the bus domain) longer than
+the writer's own reset path; both status paths are shorter than a reader
+period, so such a word is not read. The paths that start at ``bus_up``
+have 0.976 ns of setup slack at slow (worst end the enable of a fill data
+clock gate copy), and those that start at ``core_up`` 14.198 ns: this is the
+time that a metastable capture of either register has to resolve before
+any of its users samples it.
+
 The SPI domain sees the core reset through ``u_rst_core_s``, which resets
 the request registers asynchronously, and through ``u_rst_spi_ok``, whose
 pin is the AND of ``rst_core_n`` and ``rst_spi_n`` and which refuses frames.
@@ -1152,34 +1165,34 @@ scan data pin within 0.15 ns of its hold, which costs only shift setup.
 11.4 Figures
 ------------
 
-The figures of the chosen tree at the tree step are given below (record
-"Clock network power, 1.3 and 2.0", section 4, trial T7). Insertion and
-spread are late arrivals at the slow corner on placement parasitics, with
-the SDC's derates, as the own clock-tree check reads them. Power is at the
-typical corner, from the activity that the bench recorded on the 1.3
-layout, where a gate copy takes its gate's activity and a new buffer the
-activity carried from the pad. Routing adds to the insertion delay: in 1.3
-the latest core sink moved from 2.635 ns at the tree step to 3.152 ns on
-the extracted layout, so the 2.0 tree is held to about 2.9 ns at the tree
-step.
+The figures of the 2.1 tree are given below against 2.0 (records "Clock
+network power, 1.3 and 2.0", section 5, and "Release 2.1, the core clock's
+insertion delay and the final sign-off", section 4). At the tree step,
+insertion and spread are late arrivals at the slow corner on placement
+parasitics; routed, they are the own clock-tree check's, with the SDC's
+derates. Power is at the typical corner, from the activity that the bench
+recorded on each release's own netlist. Routing adds to the insertion
+delay: the latest core sink moves by about 0.25 to 0.3 ns from the tree
+step to the extracted layout, so the tree is held to about 2.9 ns at the
+tree step.
 
-=====================================  ==========  ==========  ==========  =============
-Figure                                 1.3 flow    2.0 tree    2.0 routed  Limit or goal
-=====================================  ==========  ==========  ==========  =============
-Core clock insertion at slow (ns)      2.635       2.883       3.135       3.5
-Core clock spread at slow (ns)         0.499       0.502       0.463       0.6
-Gate cells (gates and copies)          1,867       1,277       1,277
-Clock power, workload (mW)             18.03       10.66       10.59       12.0
-Clock power, BIST (mW)                 19.39       12.11       11.69       13.0
-=====================================  ==========  ==========  ==========  =============
+=====================================  ==========  ==========  ==========  ==========  =============
+Figure                                 2.0 tree    2.0 routed  2.1 tree    2.1 routed  Limit or goal
+=====================================  ==========  ==========  ==========  ==========  =============
+Core clock insertion at slow (ns)      2.883       3.135       2.897       3.124       3.5
+Core clock spread at slow (ns)         0.502       0.463       0.507       0.500       0.6
+Clock power, workload (mW)             10.66       10.59       --          10.007      12.0
+Clock power, BIST (mW)                 12.11       11.69       --          11.107      13.0
+=====================================  ==========  ==========  ==========  ==========  =============
 
-The routed column is run 43's, from the own clock-tree check and the
-sign-off power check with the activity that the bench recorded on the 2.0
-netlist itself. The clock power goals and the core power goals (25.0 mW on
-the workload and 53.0 mW on BIST, every instance but the pad cells) stand
-in the sign-off configuration of each run. The registers' clock pins allow
-150 ps at typical (sign-off's clock slew limit), and every pin of the tree
-its cell's Liberty limit at every corner (sign-off's electrical check). The
+The 2.0 columns are trial T7 and run 43, the 2.1 columns run 49 (the same
+GDS as run 50). Clock power comes from ``make clock-power`` on the
+sign-off power run's activity. The clock power goals and the core power
+goals (25.0 mW on the workload and 53.0 mW on BIST, every instance but the
+pad cells) stand in the sign-off configuration of each run. The
+registers' clock pins allow 150 ps at typical (sign-off's clock slew
+limit), and every pin of the tree its cell's Liberty limit at every corner
+(sign-off's electrical check). The
 flow's triggers are set at slow, where edges are about 1.15 times those at
 typical: 0.17 ns at a flop clock pin or a gate output, and 0.3 ns at the
 input of a tree buffer, whose own output edge sets the edge that the

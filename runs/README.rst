@@ -138,6 +138,27 @@ Run  Netlist                   Stage reached     Core WNS (ns)  TNS (ns)    Hold
      checkout (release 2.0)    as run 43's,                                 +0.207 slow                         52.7 % util.
                                sign-off,
                                release run
+45   commit 943625d, clean     detailed route,   --             --          --            --        --        --
+     clone (first 2.1 RTL      stopped
+     step)
+46   commit d8e2ed7, clean     2.1 layout, GDS,  +0.058 (fix    0.000       +0.053 fast   0         0         --
+     clone (both 2.1 RTL       sign-off (FAIL:   stage)
+     steps)                    clock and signal
+                               slew, record)
+47   run 46's stages to the    fix stage, GDS,   +0.101         0.000       +0.060 fast   0         0         0.789 mm2
+     ECO, commit 9b096f8       sign-off with
+                               --record
+48   commit 9b096f8, clean     2.1 layout, GDS   +0.101         0.000       +0.060 fast   0         0         0.789 mm2
+     clone                     as run 47's,
+                               sign-off (core
+                               clock insertion
+                               3.567 ns)
+49   commit e9b7c16 (half-     2.1 layout, GDS,  +0.133         0.000       +0.025 fast   0         0         0.785 mm2
+     region trees), own        sign-off with
+     build folder              --record
+50   commit 46c9afb, clean     2.1 layout, GDS,  +0.133         0.000       +0.025 fast   0         0         0.785 mm2
+     clone (release 2.1)       sign-off, own
+                               checks
 ===  ========================  ================  =============  ==========  ============  ========  ========  ==============
 
 Runs 6 to 11 continue from a placement of run 4's netlist through scan
@@ -218,6 +239,15 @@ fix on the 1.2 database), the four sign-off runs in order and the own
 checks of every release (44 of 44), with the four GDS files byte for byte
 those of their releases (record signoff_41.rst).
 
+Runs 42 to 44 built release 2.0 (records clock_power.rst and
+signoff_44.rst). Runs 45 to 48 built the first 2.1 layout, with the partner
+reset change (record reset_crossing_2_1.rst): run 45 was stopped, run 46
+failed on clock and signal slew, which the fix step's new rules mended in
+run 47, and run 48, ``make signoff`` of commit 9b096f8 in a fresh clone,
+built run 47's GDS again and missed the core clock's insertion (3.567 ns).
+Runs 49 and 50 built the final 2.1 layout with the half-region trees of the
+tree step (record clock_insertion_2_1.rst).
+
 Runs 4 and 5 are the chip at its chosen size. In run 5 the bus clock is
 +4.663 ns on every path that does not start at a bidirectional bus pin, and
 -9.136 ns on the 39 that do (record bus_inputs.rst). The spi_sck slack is
@@ -263,6 +293,11 @@ eco_spare.rst               Release 1.2, the spare clusters (trials S1 to S6, ru
 signoff_38.rst              Releases 1.0, 1.1 and 1.2 from one clean checkout (run 38)
 eco_irq.rst                 Release 1.3, the metal-only polarity fix (trials I1 to I3, runs 39, 40)
 signoff_41.rst              Releases 1.0 to 1.3 from one clean checkout (run 41)
+base_2_0.rst                Release 2.0 base: the 1.3 sources in main
+clock_power.rst             Clock network power, 1.3 and 2.0 (trials T0 to T7, runs 42 to 44)
+signoff_44.rst              Release 2.0 from one clean checkout (run 44)
+reset_crossing_2_1.rst      Release 2.1, the partner reset status (runs 45 to 48)
+clock_insertion_2_1.rst     Release 2.1, the core clock's insertion delay (runs 49, 50)
 ==========================  ==========================================================
 
 3. Pictures
@@ -276,7 +311,10 @@ congestion of the first global route of run 17's placement (clock nets left
 for their trees), which had no overflow on any layer: Metal2 17.4 %, Metal3
 20.4 %, Metal4 3.9 % and Metal5 10.0 % of their capacity in use. The
 heaviest use is in the bank channel and the three channels between the data
-macros, as DR-10 foresaw.
+macros, as DR-10 foresaw. routed_2_0.png and clock_tree_2_0.png show the
+2.0 chip and its clock trees (run 43), and routed_2_1.png and
+clock_tree_2_1.png the 2.1 chip and its clock trees with the four
+half-region roots of the core clock (run 49, the GDS of run 50).
 
 4. Placement
 ============
