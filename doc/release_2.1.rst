@@ -60,11 +60,9 @@ Masks                                       Every mask is new: the layout is bui
                                             from synthesis
 ==========================================  ==============================================
 
-The first 2.1 layout (runs 46 to 48, commit 9b096f8, GDS ``6fab8026...``)
-missed the core clock's insertion limit (3.567 ns against 3.5 ns). It is
-not a release; the change to the clock tree above brought the insertion
-back to 3.124 ns (record "Release 2.1, the core clock's insertion delay and
-the final sign-off", sections 1 and 2).
+The layout of commit 9b096f8 (GDS ``6fab8026...``) is not a release
+(record "Release 2.1, the core clock's insertion delay and the final
+sign-off", section 1).
 
 3. Figures
 ==========

@@ -71,8 +71,8 @@ runs/clock_insertion_2_1.rst.
 
 Release 2.0 is rebuilt by `make signoff` at commit 2b75d76 (GDS MD5
 `f977d5b9da08972ac9638b4204999e8c`, runs 43 and 44, doc/release_2.0.rst).
-The first 2.1 layout (commit 9b096f8, runs 47 and 48, GDS `6fab8026...`),
-which missed the insertion limit, is not a release.
+The layout of commit 9b096f8 (runs 47 and 48, GDS `6fab8026...`) is not a
+release.
 
 Releases 1.0 to 1.3 are rebuilt from commit 7068ed3: `git checkout 7068ed3
 && make signoff` in a clean checkout with an empty `build/` gives every
